@@ -32,10 +32,14 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 7     A         global route        -20.0     -101.0     -9.7      0         --     40,965      make REV=vxr_a global-route
 7     B         global route        -29.4     -55.3      -24.5     0         --     40,987      make REV=vxr_b global-route
 8     A         detailed route      --        --         --        --        --     --          make REV=vxr_a route
-9     A         detailed route      --        --         --        --        2,961  --          make REV=vxr_a route
+9     A         detailed route      -59.5     -1,541.2   -7.5      --        3      40,965      make REV=vxr_a route
+9     B         routing, stopped    --        --         --        --        --     --          make REV=vxr_b route
+10    A         ECO, stopped        -59.5     --         -7.5      --        --     --          make REV=vxr_a eco
+11    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        --     --          make REV=vxr_a eco
+ROUTE_ROWS
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
-(a) The resizer's own figure at the end of its setup repair, with its
+(a) The resizer's own figure at the end of its repair, with its
 margin, before legalization. (b) The first route, before repair.
 
 Run 2 stopped in the tree builder (record 02). Run 3 stopped in hold repair
@@ -43,11 +47,13 @@ at its buffer limit (record 04). Runs 5 and 6 stopped at global route
 (record 05): run 5 on overflow after the incremental route, run 6 by hand
 after 33 minutes of slow repair, with revision A's figures given. Run 8
 stopped at once, because ``detailed_route`` no longer takes the layer
-options (DRT-0509); the layers come from ``set_routing_layers``. Run 9 was
-still routing when the work stopped: its DRC column is the router's count
-after the second optimization pass (13,515 after the first pass). Revision
-B's detailed route was stopped for memory (record 07) and has not run
-again.
+options (DRT-0509); the layers come from ``set_routing_layers``.
+Run 9 of revision B was stopped for memory, and run 11 was killed by the
+kernel for memory in the ECO's detailed route (record 07). Run 10 crashed
+in OpenSTA's fanout check (``sta::CheckFanouts::check``), called for the
+ECO's violation count; the SDC sets no fanout limit, so that count was
+dropped. In run 11 the ECO had moved the 16 ``scan_out`` gates and inserted
+226 buffers for slew and 497 for hold before its route.
 
 2. Records
 ==========

@@ -31,8 +31,7 @@ proc violation_counts {} {
         setup_wns [format %.1f [expr {$setup * 1e12}]] \
         hold_wns  [format %.1f [expr {$hold * 1e12}]] \
         slew      [sta::max_slew_violation_count] \
-        cap       [sta::max_capacitance_violation_count] \
-        fanout    [sta::max_fanout_violation_count]]
+        cap       [sta::max_capacitance_violation_count]]
 }
 
 # ----------------------------------------------------------------------------
