@@ -28,7 +28,7 @@ $(error REV must be vxr_a or vxr_b, not '$(REV)')
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: sim sim-depths sim-depth synth floorplan global-place place cts global-route route eco final feeds signoff ir image check-floorplan check-floorplan-global check-floorplan-bad ci-flow ci clean FORCE
+.PHONY: sim sim-depths sim-depth synth floorplan global-place place cts global-route route eco final feeds signoff ir image check-floorplan check-floorplan-global check-floorplan-bad check-floorplan-final check-floorplan-final-bad ci-flow ci clean FORCE
 
 # ----------------------------------------------------------------------------
 # Design sources
@@ -184,7 +184,11 @@ CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 REAL_BUILD   = $(realpath $(BUILD_DIR))
-FINAL_INPUTS := $(BUILD_DIR)/5_3_eco.odb $(COMMON_TCL) flow/lib/final.tcl flow/lib/stage.tcl
+# NO_ECO=1 takes the routed database to the final stage without the ECO, for
+# a first pass through sign-off; its figures are then the route's.
+FINAL_SOURCE := $(if $(NO_ECO),5_2_route,5_3_eco)
+export FINAL_SOURCE
+FINAL_INPUTS := $(BUILD_DIR)/$(FINAL_SOURCE).odb $(COMMON_TCL) flow/lib/final.tcl flow/lib/stage.tcl
 
 final: $(BUILD_DIR)/6_final.gds runs/$(REV)_final.png
 
@@ -218,16 +222,24 @@ signoff/$(REV).feeds.toml: $(BUILD_DIR)/6_final.odb scripts/feed_points.tcl flow
 # ----------------------------------------------------------------------------
 # Sign-off of both revisions
 # ----------------------------------------------------------------------------
-# Every level is built to GDS, revision A first, and both are then signed off
-# and put through the floorplan check. A failing revision does not stop the
-# other one.
+# Every level is built to GDS, revision A first (the routers of both do not
+# fit in memory side by side), and both are then signed off and put through
+# the project's own checks: the four-state reset check, and for each
+# revision the floorplan check and the scan shift simulation, each beside
+# the bad case that it must reject. A failing check does not stop the others;
+# the target fails if any failed.
 signoff:
 	$(MAKE) REV=vxr_a final feeds
 	$(MAKE) REV=vxr_b final feeds
 	@status=0; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) xcheck-bad || status=1; \
 	for revision in vxr_a vxr_b; do \
 	    signoff run signoff/$$revision.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$revision || status=1; \
-	    $(MAKE) REV=$$revision check-floorplan || status=1; \
+	    $(MAKE) REV=$$revision check-floorplan-final || status=1; \
+	    $(MAKE) REV=$$revision check-floorplan-final-bad || status=1; \
+	    $(MAKE) REV=$$revision scan-sim || status=1; \
+	    $(MAKE) REV=$$revision scan-sim-bad || status=1; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -285,6 +297,27 @@ check-floorplan-bad: $(BUILD_DIR)/3_1_global_place.odb
 	    grep -E "^FAIL" $(BAD_DIR)/check.log; echo "the check rejected the moved macro, as it must"; \
 	fi
 
+# The same check on the final database, which adds the signal wiring in the
+# keep-out, and a copy of it with one M2 wire through the keep-out, which it
+# must reject.
+check-floorplan-final: $(BUILD_DIR)/6_final.odb
+ifeq ($(REV),vxr_b)
+	$(MAKE) REV=vxr_a floorplan
+endif
+	env PLACED=6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-final-bad: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(BAD_DIR)
+	cp $(BUILD_DIR)/2_floorplan.odb $(BAD_DIR)/2_floorplan.odb
+	env PLACED=6_final.odb BAD_DIR=$(BAD_DIR) $(OPENROAD) tests/cases/keepout_wire.tcl
+	@if env PLACED=6_final.odb BUILD_DIR=$(BAD_DIR) $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_final.log 2>&1; then \
+	    cat $(BAD_DIR)/check_final.log; echo "the check passed a database with a wire in the keep-out"; exit 1; \
+	elif grep -q "^FAIL keep-out signal wiring" $(BAD_DIR)/check_final.log; then \
+	    grep -E "^FAIL" $(BAD_DIR)/check_final.log; echo "the check rejected the wire in the keep-out, as it must"; \
+	else \
+	    grep -E "^FAIL|Error" $(BAD_DIR)/check_final.log; echo "the check failed for another reason"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Continuous integration: revision A through global placement
 # ----------------------------------------------------------------------------
@@ -299,12 +332,12 @@ ci-flow:
 	    grep -E "^(PASS|FAIL|Error)|ci_check" $(CI_LOG_DIR)/ci_check_$$mode.log; \
 	done; exit $$status
 
-# The whole CI run: bench and mutants, the flow through global placement,
+# The whole CI run: bench, coverage and mutants, the flow through global placement,
 # early sign-off of both revisions, and the floorplan check of each.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
 ci:
-	signoff run signoff/vxr_a.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_bench
+	signoff run signoff/vxr_a.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_bench
 	$(MAKE) ci-flow
 	$(MAKE) REV=vxr_b floorplan
 	signoff run signoff/vxr_a.toml --early $(SYNTH_DIR)/3_1_global_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_a

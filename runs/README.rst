@@ -33,10 +33,9 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 7     B         global route        -29.4     -55.3      -24.5     0         --     40,987      make REV=vxr_b global-route
 8     A         detailed route      --        --         --        --        --     --          make REV=vxr_a route
 9     A         detailed route      -59.5     -1,541.2   -7.5      --        3      40,965      make REV=vxr_a route
-9     B         routing, stopped    --        --         --        --        --     --          make REV=vxr_b route
+9     B         detailed route      -93.3     -4,006.7   -29.1     --        3      40,987      make REV=vxr_b route
 10    A         ECO, stopped        -59.5     --         -7.5      --        --     --          make REV=vxr_a eco
 11    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        --     --          make REV=vxr_a eco
-ROUTE_ROWS
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -48,7 +47,8 @@ at its buffer limit (record 04). Runs 5 and 6 stopped at global route
 after 33 minutes of slow repair, with revision A's figures given. Run 8
 stopped at once, because ``detailed_route`` no longer takes the layer
 options (DRT-0509); the layers come from ``set_routing_layers``.
-Run 9 of revision B was stopped for memory, and run 11 was killed by the
+Run 9 of revision B was stopped once for memory and then ran to its end
+under a watch that paused it when memory ran short (record 07). Run 11 was killed by the
 kernel for memory in the ECO's detailed route (record 07). Run 10 crashed
 in OpenSTA's fanout check (``sta::CheckFanouts::check``), called for the
 ECO's violation count; the SDC sets no fanout limit, so that count was

@@ -242,6 +242,47 @@ foreach net [$block getNets] {
 }
 verdict [expr {$low_wires == 0}] "keep-out wiring" "$low_wires supply shapes on M1 to M3"
 
+# Signal wiring on a routed database: every wire segment and via of every
+# net, decoded from its wire, that touches the keep-out below M4. A database
+# without signal wires reports that it has none, so that the figure is not
+# read as a pass of the routed check.
+set routed_nets 0
+set low_signal 0
+set low_signal_nets {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed_nets
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set layer [$via getBottomLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {$layer eq "NULL" || [$layer getName] ni $target(low_layers)} continue
+            set box [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+            if {[overlaps $box $keepout]} {
+                incr low_signal
+                lappend low_signal_nets [$net getName]
+            }
+        }
+    }
+}
+if {$routed_nets} {
+    set low_signal_nets [lsort -unique $low_signal_nets]
+    verdict [expr {$low_signal == 0}] "keep-out signal wiring" \
+        "$low_signal shapes on M1 to M3 in $routed_nets routed nets [lrange $low_signal_nets 0 4]"
+} else {
+    info_line "keep-out signal wiring" "no routed net in $placed"
+}
+
 set blocked {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]

@@ -119,6 +119,20 @@ proc tap_scan_out_gates {moves} {
     return [lsort -unique $changed]
 }
 
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# A net that shares its name with an instance (the spare tie cells and their
+# outputs) makes the written Verilog illegal and the SPEF ambiguous: such a
+# net takes the suffix _net.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        puts "ECO: net $name renamed ${name}_net"
+    }
+}
+
 set before [violation_counts]
 puts "ECO before: $before"
 set gate_moves [plan_scan_out_taps $block]
@@ -200,8 +214,41 @@ puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
 global_connect
 
-# The layers come from set_routing_layers, M2 to M7.
-detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+# The layers come from set_routing_layers, M2 to M7. The route keeps the
+# wires of untouched nets. It can stop with DRT-1231, a pin without an access
+# point, on a net that the ECO did not touch (seen on revision A, run 12,
+# 47 minutes into the route). The stage then removes every signal wire and routes the
+# whole block again from its guides, as the first route did; that takes about
+# as long as the incremental route here. ECO_ROUTE=full in the environment
+# takes that path from the start, with the same result as the fallback,
+# since the failed route writes nothing back to the database.
+proc destroy_signal_wires {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "ECO: wires of $count nets removed, to be routed again from their guides"
+}
+
+set route_mode incremental
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
+    set route_mode full
+    destroy_signal_wires $block
+}
+if {[catch {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1} message]} {
+    if {$route_mode eq "full" || ![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "ECO: incremental route stopped ($message); full route from the guides"
+    set route_mode full
+    destroy_signal_wires $block
+    detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+}
 
 save_database 5_3_eco.odb
 
@@ -210,6 +257,7 @@ save_database 5_3_eco.odb
 # ----------------------------------------------------------------------------
 extract_to [file join $build_dir 5_3_eco.spef]
 write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $touched] \
+    "detailed route" $route_mode \
     "scan_out gates moved" [llength $gate_moves] \
     "router violations" [count_router_violations [report_file eco_drc.rpt]] \
     "before" $before "after" [violation_counts]]

@@ -7,10 +7,34 @@ source flow/lib/stage.tcl
 
 set start [clock seconds]
 
-open_database 5_3_eco.odb
+# The ECO's database, or with NO_ECO set in make the routed one, for a first
+# pass that reaches sign-off before the ECO has run.
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_3_eco"}]
+open_database $source_stage.odb
 set block [ord::get_db_block]
+puts "Final database from $source_stage.odb"
 
-filler_placement $fill_masters
+# A net that shares its name with an instance makes the written Verilog
+# illegal. The ECO renames such nets; a database that did not pass through
+# it is mended here in the same way.
+proc rename_shadowed_nets {block} {
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] eq "NULL"} continue
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+    puts "Nets renamed for a clash with an instance name: $renamed"
+}
+rename_shadowed_nets $block
+
+# The placer fills each gap with fillers of the implant of the cells beside it,
+# so each Vt needs its own: the stage's list holds the LVT ones only.
+set final_fill_masters {}
+foreach vt {L R SL} {
+    lappend final_fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $final_fill_masters
 global_connect
 check_placement -verbose
 

@@ -1,0 +1,326 @@
+# ----------------------------------------------------------------------------
+# clock_eco.tcl  Clock-pin slew and port-register skew repair on the routed tree
+# ----------------------------------------------------------------------------
+# Written to be sourced by eco.tcl after the routed parasitics are read; no
+# stage sources it yet (runs/08_trial_timing_b.rst). Two repairs, both
+# on leaf nets of the built tree, each keeping a register behind the clock
+# gate it had:
+#
+# - Slew: a leaf net whose slowest clock pin exceeds the slew target has its
+#   farther half of clock pins moved to a copy of its driver, placed at their
+#   centre and fed from the driver's own input, so that their arrival stays
+#   near that of the rest of the net.
+# - Port skew: registers that take or give a data port are held to a window
+#   around their mean clock arrival at the slow corner. A register later than
+#   the window moves to the leaf net of the same gate whose clock pins arrive
+#   nearest the mean, within reach; one earlier than the window gets a clock
+#   buffer in front of its clock pin.
+#
+# Sign-off limits the clock-pin slew at the typical corner and the port
+# registers' spread at every corner; the targets here, at the slow corner,
+# sit inside both, because the slow-corner figures of these nets were at or
+# above the typical ones on the first routed database.
+
+set clock_eco(slew_target)    45e-12
+set clock_eco(skew_window)    30e-12
+set clock_eco(reach_um)       40.0
+set clock_eco(delay_master)   BUFx2_ASAP7_75t_L
+set clock_eco(data_ports)     {desc_* hdr_*}
+
+proc clock_eco_is_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# The driving instance of a net, or "" for a port or an undriven net.
+proc clock_eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The first driver above a net that is not a buffer: a clock gate's name, or
+# "port" for the clock input. Registers whose nets share a root share a gate.
+proc clock_eco_root {net} {
+    set seen 0
+    while {[incr seen] < 64} {
+        set driver [clock_eco_driver $net]
+        if {$driver eq ""} {
+            return port
+        }
+        if {![clock_eco_is_buffer $driver]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return loop
+}
+
+# Clock pins of registers and macros on a net.
+proc clock_eco_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isClocked]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc clock_eco_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Latest arrival (s) at a clock pin, by eco.tcl's latest_arrival, which this
+# file is written to be sourced after.
+proc clock_eco_arrival {iterm} {
+    return [latest_arrival [clock_eco_pin $iterm]]
+}
+
+# The pin's slowest slew (s); the property is in the library's time unit.
+proc clock_eco_slew {iterm} {
+    return [sta::time_ui_sta [get_property [clock_eco_pin $iterm] slew_max]]
+}
+
+proc clock_eco_xy {iterm} {
+    lassign [$iterm getAvgXY] - x y
+    return [list $x $y]
+}
+
+# Leaf nets: clock nets driven by a buffer that reach clock pins.
+proc clock_eco_leaf_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_eco_driver $net]
+        if {$driver eq "" || ![clock_eco_is_buffer $driver]} continue
+        if {[llength [clock_eco_sinks $net]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# Returns the nets whose pins changed.
+proc clock_eco_repair_slew {block apply} {
+    global clock_eco
+    set changed {}
+    set index 0
+    foreach net [clock_eco_leaf_nets $block] {
+        set sinks [lmap iterm [clock_eco_sinks $net] {
+            expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
+        }]
+        set worst 0.0
+        foreach iterm $sinks {
+            set worst [expr {max($worst, [clock_eco_slew $iterm])}]
+        }
+        if {$worst <= $clock_eco(slew_target) || [llength $sinks] < 2} continue
+        set driver [clock_eco_driver $net]
+        lassign [[$driver findITerm Y] getAvgXY] - dx dy
+        # The farther half of the clock pins, by distance from the driver.
+        set ranked [lsort -real -decreasing -index 0 [lmap iterm $sinks {
+            lassign [clock_eco_xy $iterm] x y
+            list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
+        }]]
+        set moved [lmap item [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $item 1}]
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $moved {
+            lassign [clock_eco_xy $iterm] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {round($sx / [llength $moved])}]
+        set cy [expr {round($sy / [llength $moved])}]
+        puts [format "ECO clock slew: %s %.1f ps over %d pins, %d pins to a copy of %s (%s)" \
+            [$net getName] [expr {$worst * 1e12}] [llength $sinks] [llength $moved] [$driver getName] \
+            [[$driver getMaster] getName]]
+        if {!$apply} continue
+        set input [[$driver findITerm A] getNet]
+        set name "eco_clock_split_$index"
+        incr index
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set copy_net [odb::dbNet_create $block "${name}_net"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $cx $cy
+        $copy setPlacementStatus PLACED
+        lappend changed $net $input $copy_net
+    }
+    return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Port-register skew
+# ----------------------------------------------------------------------------
+# A register here is a flop: not a macro, not a clock gate.
+proc clock_eco_is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![regexp {^ICG} [$master getName]]}]
+}
+
+proc clock_eco_clock_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isClocked]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Registers that a data port reaches, or that reach one, through
+# combinational cells only, found on the netlist. Returns name -> clock pin.
+proc clock_eco_port_registers {block} {
+    global clock_eco
+    set registers [dict create]
+    set ports {}
+    foreach pattern $clock_eco(data_ports) {
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend ports $bterm
+            }
+        }
+    }
+    foreach bterm $ports {
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set is_output [expr {[$iterm getIoType] eq "OUTPUT"}]
+                if {$forward == $is_output} continue
+                if {[clock_eco_is_register $inst]} {
+                    set clock [clock_eco_clock_iterm $inst]
+                    if {$clock ne ""} {
+                        dict set registers [$inst getName] $clock
+                    }
+                    continue
+                }
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL" || [[$other getNet] isSpecial]} continue
+                    set other_output [expr {[$other getIoType] eq "OUTPUT"}]
+                    if {$forward ? $other_output : !$other_output} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+# Returns the nets whose pins changed.
+proc clock_eco_repair_port_skew {block apply} {
+    global clock_eco
+    set registers [clock_eco_port_registers $block]
+    set arrivals [dict create]
+    dict for {name iterm} $registers {
+        set arrival [clock_eco_arrival $iterm]
+        if {$arrival ne ""} {
+            dict set arrivals $name $arrival
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "no port register has a clock arrival"
+    }
+    set total 0.0
+    dict for {name arrival} $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [dict size $arrivals]}]
+    set spread 0.0
+    dict for {name arrival} $arrivals {
+        set spread [expr {max($spread, abs($arrival - $mean))}]
+    }
+    puts [format "ECO port skew: %d port registers, mean clock arrival %.1f ps, widest %.1f ps from it" \
+        [dict size $arrivals] [expr {$mean * 1e12}] [expr {$spread * 1e12}]]
+
+    # Leaf nets by root, each with the latest arrival of its clock pins.
+    set dbu [$block getDbUnitsPerMicron]
+    set by_root [dict create]
+    set changed {}
+    set index 0
+    dict for {name arrival} $arrivals {
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) <= $clock_eco(skew_window)} continue
+        set iterm [dict get $registers $name]
+        set net [$iterm getNet]
+        lassign [clock_eco_xy $iterm] rx ry
+        if {$offset > 0} {
+            set root [clock_eco_root $net]
+            if {![dict exists $by_root $root]} {
+                set candidates {}
+                foreach leaf [clock_eco_leaf_nets $block] {
+                    if {[clock_eco_root $leaf] ne $root} continue
+                    set latest ""
+                    foreach sink [clock_eco_sinks $leaf] {
+                        set value [clock_eco_arrival $sink]
+                        if {$value ne "" && ($latest eq "" || $value > $latest)} {
+                            set latest $value
+                        }
+                    }
+                    if {$latest ne ""} {
+                        lappend candidates [list $leaf $latest]
+                    }
+                }
+                dict set by_root $root $candidates
+            }
+            set best ""
+            foreach candidate [dict get $by_root $root] {
+                lassign $candidate leaf latest
+                if {$leaf eq $net || abs($latest - $mean) > $clock_eco(skew_window) / 2} continue
+                lassign [[[clock_eco_driver $leaf] findITerm Y] getAvgXY] - x y
+                set distance [expr {(abs($x - $rx) + abs($y - $ry)) / double($dbu)}]
+                if {$distance > $clock_eco(reach_um)} continue
+                if {$best eq "" || $distance < [lindex $best 1]} {
+                    set best [list $leaf $distance $latest]
+                }
+            }
+            if {$best eq ""} {
+                puts [format "ECO port skew: %s %+.1f ps, no leaf net of %s within reach" $name [expr {$offset * 1e12}] $root]
+                continue
+            }
+            lassign $best leaf distance latest
+            puts [format "ECO port skew: %s %+.1f ps, to %s (%.1f ps, %.1f um)" $name [expr {$offset * 1e12}] \
+                [$leaf getName] [expr {($latest - $mean) * 1e12}] $distance]
+            if {$apply} {
+                $iterm disconnect
+                $iterm connect $leaf
+                lappend changed $net $leaf
+            }
+        } else {
+            puts [format "ECO port skew: %s %+.1f ps, clock buffer in front" $name [expr {$offset * 1e12}]]
+            if {$apply} {
+                set buffer "eco_clock_delay_$index"
+                incr index
+                insert_buffer -buffer_cell $clock_eco(delay_master) -net [$net getName] \
+                    -load_pins [list [clock_eco_pin $iterm]] \
+                    -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] \
+                    -buffer_name $buffer -net_name "${buffer}_net"
+                set new_net [$block findNet "${buffer}_net"]
+                if {$new_net ne "NULL"} {
+                    $new_net setSigType CLOCK
+                    lappend changed $new_net
+                }
+                lappend changed $net
+            }
+        }
+    }
+    return $changed
+}
