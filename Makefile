@@ -298,8 +298,8 @@ check-floorplan-bad: $(BUILD_DIR)/3_1_global_place.odb
 	fi
 
 # The same check on the final database, which adds the signal wiring in the
-# keep-out, and a copy of it with one M2 wire through the keep-out, which it
-# must reject.
+# keep-out, and a copy of it with one M2 wire through the keep-out and a third
+# of its cells in SLVT, which it must reject on both counts.
 check-floorplan-final: $(BUILD_DIR)/6_final.odb
 ifeq ($(REV),vxr_b)
 	$(MAKE) REV=vxr_a floorplan
@@ -309,11 +309,11 @@ endif
 check-floorplan-final-bad: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(BAD_DIR)
 	cp $(BUILD_DIR)/2_floorplan.odb $(BAD_DIR)/2_floorplan.odb
-	env PLACED=6_final.odb BAD_DIR=$(BAD_DIR) $(OPENROAD) tests/cases/keepout_wire.tcl
+	env PLACED=6_final.odb BAD_DIR=$(BAD_DIR) $(OPENROAD) tests/cases/routed_bad_case.tcl
 	@if env PLACED=6_final.odb BUILD_DIR=$(BAD_DIR) $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_DIR)/check_final.log 2>&1; then \
-	    cat $(BAD_DIR)/check_final.log; echo "the check passed a database with a wire in the keep-out"; exit 1; \
-	elif grep -q "^FAIL keep-out signal wiring" $(BAD_DIR)/check_final.log; then \
-	    grep -E "^FAIL" $(BAD_DIR)/check_final.log; echo "the check rejected the wire in the keep-out, as it must"; \
+	    cat $(BAD_DIR)/check_final.log; echo "the check passed a database with a wire in the keep-out and too much SLVT"; exit 1; \
+	elif grep -q "^FAIL keep-out signal wiring" $(BAD_DIR)/check_final.log && grep -q "^FAIL SLVT share" $(BAD_DIR)/check_final.log; then \
+	    grep -E "^FAIL" $(BAD_DIR)/check_final.log; echo "the check rejected the wire in the keep-out and the SLVT share, as it must"; \
 	else \
 	    grep -E "^FAIL|Error" $(BAD_DIR)/check_final.log; echo "the check failed for another reason"; exit 1; \
 	fi

@@ -36,6 +36,12 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 9     B         detailed route      -93.3     -4,006.7   -29.1     --        3      40,987      make REV=vxr_b route
 10    A         ECO, stopped        -59.5     --         -7.5      --        --     --          make REV=vxr_a eco
 11    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        --     --          make REV=vxr_a eco
+12    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        849    --          make REV=vxr_a eco
+13    B         ECO, stopped        --        --         --        --        1,027  --          make REV=vxr_b eco
+14    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        --     --          ECO_ROUTE=full make REV=vxr_a eco
+15    B         final, no ECO       -1,422.5  --         -29.1     --        3      --          make REV=vxr_b final NO_ECO=1
+15    A         final, no ECO       -1,716.8  --         -19.1     --        3      --          make REV=vxr_a final NO_ECO=1
+16    A         ECO, full route     --        --         --        --        3      --          ECO_ROUTE=full make REV=vxr_a eco
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -54,6 +60,17 @@ in OpenSTA's fanout check (``sta::CheckFanouts::check``), called for the
 ECO's violation count; the SDC sets no fanout limit, so that count was
 dropped. In run 11 the ECO had moved the 16 ``scan_out`` gates and inserted
 226 buffers for slew and 497 for hold before its route.
+Runs 12 and 13 stopped in their incremental route on DRT-1231 (record 09);
+their DRC column is the router's count at the last pass it finished. Run
+14 took the full route from the start and was killed by the kernel for
+memory in its second pass, when a make target for revision B's supply feed
+points, called without ``NO_ECO=1``, started B's ECO beside it. Run 15 took
+both routed databases to fill, GDS and the whole sign-off run without the
+ECO (record 10); its setup column is the worst of every mode at SS, the
+``scan_en`` to ``scan_out`` path of shift mode, and its hold column the
+worst at FF, both from sign-off. Run 16 had finished its router passes with 3
+violations when the work stopped; its extraction and figures were not
+yet written.
 
 2. Records
 ==========

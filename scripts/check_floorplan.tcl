@@ -27,6 +27,7 @@ set target(low_layers)         {M1 M2 M3}
 set target(site)               0.054
 set target(row)                0.27
 set target(aspect)             1.3
+set target(slvt_share)         28.0
 
 proc verdict {ok item detail} {
     if {$ok} {
@@ -73,11 +74,12 @@ proc overlaps {a b} {
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# Standard cells without taps or fill.
 proc standard_area {block} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     return $area
@@ -194,10 +196,26 @@ set tech [[$block getDataBase] getTech]
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 info_line "whole-core utilization" [format "%.2f%% (%.1f um2 of cells, taps and macros over %.1f um2)" \
     [expr {100.0 * $placed_area / $core_area}] $placed_area $core_area]
+
+# SLVT share of the standard cells by count, taps and fill left out.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+verdict [expr {$cells > 0 && $slvt_share <= $target(slvt_share)}] "SLVT share" \
+    [format "%.2f%% (%d of %d cells), at most %.0f%%" $slvt_share $slvt $cells $target(slvt_share)]
 
 # ----------------------------------------------------------------------------
 # Keep-out

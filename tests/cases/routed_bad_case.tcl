@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# keepout_wire.tcl  Bad case: one signal wire on M2 across the keep-out
+# routed_bad_case.tcl  Bad case: a wire in the keep-out and too much SLVT
 # ----------------------------------------------------------------------------
 # Writes a copy of a routed database (PLACED) with a new net whose only wire
-# runs on M2 through the middle of the keep-out. check_floorplan.tcl must
-# reject it for keep-out signal wiring, and for nothing else.
+# runs on M2 through the middle of the keep-out, and with every third
+# standard cell swapped to its SLVT twin. check_floorplan.tcl must reject it
+# for keep-out signal wiring and for the SLVT share.
 
 set placed [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "6_final.odb"}]
 set source [file join $::env(BUILD_DIR) $placed]
@@ -37,5 +38,20 @@ $encoder addPoint $x0 $y
 $encoder addPoint $x1 $y
 $encoder end
 puts "net [$net getName]: M2 wire from $x0 to $x1 at $y (database units)"
+
+set db [ord::get_db]
+set swapped 0
+set index 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[$inst isDoNotTouch] || [incr index] % 3} continue
+    set twin [$db findMaster [regsub {_ASAP7_75t_(L|R)$} [$master getName] _ASAP7_75t_SL]]
+    if {$twin ne "NULL" && $twin ne $master} {
+        $inst swapMaster $twin
+        incr swapped
+    }
+}
+puts "$swapped cells swapped to SLVT"
 
 write_db $target
