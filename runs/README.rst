@@ -41,7 +41,7 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 14    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        --     --          ECO_ROUTE=full make REV=vxr_a eco
 15    B         final, no ECO       -1,422.5  --         -29.1     --        3      --          make REV=vxr_b final NO_ECO=1
 15    A         final, no ECO       -1,716.8  --         -19.1     --        3      --          make REV=vxr_a final NO_ECO=1
-16    A         ECO, full route     --        --         --        --        3      --          ECO_ROUTE=full make REV=vxr_a eco
+16    A         ECO, full route     -33.9     -246.2     -5.8      --        3      41,027      ECO_ROUTE=full make REV=vxr_a eco
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -68,9 +68,9 @@ points, called without ``NO_ECO=1``, started B's ECO beside it. Run 15 took
 both routed databases to fill, GDS and the whole sign-off run without the
 ECO (record 10); its setup column is the worst of every mode at SS, the
 ``scan_en`` to ``scan_out`` path of shift mode, and its hold column the
-worst at FF, both from sign-off. Run 16 had finished its router passes with 3
-violations when the work stopped; its extraction and figures were not
-yet written.
+worst at FF, both from sign-off. Run 16 is revision A's ECO with a full route
+(9,515 s): the flow's figures on its own extraction, with 66 slew pins left
+against 260 before; it has not yet been through fill, GDS and sign-off.
 
 2. Records
 ==========
