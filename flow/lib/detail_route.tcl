@@ -28,7 +28,9 @@ save_database 5_2_route.odb
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-extract_to [file join $build_dir 5_2_route.spef]
+set spef [file join $build_dir 5_2_route.spef]
+extract_to $spef
+read_sdc_on_parasitics [list read_both_corners $spef]
 
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} \
     > [report_file route_setup.rpt]

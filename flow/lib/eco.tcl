@@ -19,9 +19,7 @@ set start [clock seconds]
 open_timed_database 5_2_route.odb
 set block [ord::get_db_block]
 
-set spef [file join $build_dir 5_2_route.spef]
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_sdc_on_parasitics [list read_both_corners [file join $build_dir 5_2_route.spef]]
 
 proc violation_counts {} {
     set setup [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
@@ -249,9 +247,14 @@ proc release_pin_net {block message} {
     if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
         return ""
     }
-    set pin [string map {\\ {}} $pin]
+    # The router prints the database's name, whose brackets may or may not
+    # be escaped there; both spellings are tried.
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
         return ""
     }
@@ -289,7 +292,9 @@ save_database 5_3_eco.odb
 # ----------------------------------------------------------------------------
 # Figures on the new extraction
 # ----------------------------------------------------------------------------
-extract_to [file join $build_dir 5_3_eco.spef]
+set spef [file join $build_dir 5_3_eco.spef]
+extract_to $spef
+read_sdc_on_parasitics [list read_both_corners $spef]
 write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $touched] \
     "detailed route" $route_mode \
     "nets released on DRT-1231" [llength $released] \

@@ -47,7 +47,7 @@ puts "Global route overflow before repair: $first_overflow"
 # the repairs are left out: with them, each reroute in the hold repair went
 # through the router's congestion passes, and 500 hold misses took over ten
 # minutes. The cells are legalized once, at the end.
-estimate_parasitics -global_routing
+read_sdc_on_parasitics {estimate_parasitics -global_routing}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -57,25 +57,25 @@ report_worst_slack -min
 # on the first routes (runs/11_setup_paths.rst).
 set route_setup_margin 70.0
 
-# Revision A's route of run 19 read 1.9 ps of hold short of zero at FF here
-# after a repair to 10 ps, 6.2 ps short after extraction, and sign-off (run
-# 20) 12.2 ps short at SS, 6.2 at TT and 7.0 at FF, on input ports whose
-# budget counts from another reference register at each sign-off corner and
-# on queue entries. Hold is therefore repaired here to 25 ps, and once more
-# after the final route, whose legalized cells and new wires moved it.
-# Slew and capacitance: 19 pins over 0.32 ns and one over 23.04 fF after
-# extraction with a margin of 20%, so the margin is 30% here.
+# Hold is repaired to the flow's margin of 10 ps, once. Run 22 repaired it to
+# 25 ps, twice: that added about 4,600 hold buffers to revision A, most of
+# them in the spine, and its detailed route still had 2,649 markers after
+# the third pass where run 19's, with the 10 ps repair, had 144
+# (runs/14_route_hold_margin.rst). What the routed wires take from hold is
+# repaired in the ECO stage on the extracted parasitics.
 #
 # Hold buffers are kept off paths with less than 40 ps of setup slack, a
 # little over the 25 ps that revision A's route of run 19 took from its
-# worst setup path after global route: without that, the first try of this repair put four on the queue read pointer's
-# path to u_replicator.current[49]_reg (A) and left setup at -18.6 ps (A)
-# and -14.7 ps (B) after the final route, from +38.1 and +28.4 before.
-set route_hold_margin 25.0
-set hold_setup_guard  40.0
+# worst setup path after global route: without that, run 21 put four on the
+# queue read pointer's path to u_replicator.current[49]_reg (A) and left
+# setup at -18.6 ps (A) and -14.7 ps (B) after the final route.
+#
+# Slew and capacitance: 19 pins over 0.32 ns and one over 23.04 fF after
+# extraction with a margin of 20% (run 20), so the margin is 30% here.
+set hold_setup_guard 40.0
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_guard
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard
 detailed_placement
 check_placement -verbose
 global_connect
@@ -86,37 +86,20 @@ global_connect
 # The repair crowds the spine (up to 2 tracks over at x 170 to 214 um, y 116
 # to 121 um in revision A, after an incremental route). A full route with
 # rip-up over the legalized cells clears such spots.
-set overflow [route_globally [report_file congestion_second.rpt]]
-puts "Global route overflow after the first repair: $overflow"
-if {$overflow > 0} {
-    error "global route left $overflow overflow; see [report_file congestion_second.rpt]"
-}
-
-# Second hold repair on the final route's estimate, and a full route again
-# over the legalized cells. The worst hold endpoints before it are kept.
-estimate_parasitics -global_routing
-report_checks -path_delay min -group_path_count 40 -format end \
-    > [report_file global_route_hold_ends.rpt]
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
-    > [report_file global_route_hold_paths.rpt]
-set hold_before_second [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
-puts [format "Hold WNS before the second repair: %.1f ps" $hold_before_second]
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_guard
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-detailed_placement
-check_placement -verbose
-global_connect
-
 set overflow [route_globally [report_file congestion.rpt]]
 puts "Global route overflow: $overflow"
 if {$overflow > 0} {
     error "global route left $overflow overflow; see [report_file congestion.rpt]"
 }
 
-estimate_parasitics -global_routing
-write_timing_summary [report_file global_route.txt] [list "global route overflow" $overflow \
-    "hold WNS before second repair (ps)" [format %.1f $hold_before_second]]
+# The worst hold endpoints on the final route's estimate are kept, for the
+# ECO stage's repair on the extracted wires to be compared with.
+read_sdc_on_parasitics {estimate_parasitics -global_routing}
+report_checks -path_delay min -group_path_count 40 -format end \
+    > [report_file global_route_hold_ends.rpt]
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
+    > [report_file global_route_hold_paths.rpt]
+write_timing_summary [report_file global_route.txt] [list "global route overflow" $overflow]
 
 save_database 5_1_global_route.odb
 stage_time global_route $start

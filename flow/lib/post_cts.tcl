@@ -14,12 +14,41 @@ proc open_timed_database {name} {
 }
 
 # ASAP7 has one rule set, so both corners take the same SPEF.
+proc read_both_corners {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 proc extract_to {spef} {
     define_process_corner -ext_model_index 0 $::rcx_rules
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    read_both_corners $spef
+}
+
+# Port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival in constraints/flow.sdc), and that register is chosen when
+# the SDC is read. open_timed_database reads it before any parasitics are
+# set. On revision A's global route of run 22 the register so chosen stood
+# 17.5 ps (SS) and 12.2 ps (FF) later than the mean once the route's
+# parasitics were in, and the input ports' hold read that much better than
+# sign-off, which chooses its register on the extracted wires: run 20 read
+# +6.8 ps of hold at SS on desc_data[58] in the flow and -12.2 ps in
+# sign-off. Read again with the parasitics in, the SDC took a register
+# within 0.1 ps of the mean at both corners (runs/15_port_reference.rst).
+# The parasitics are set again after it, since a load that the SDC sets
+# after them is timed wrongly until they are.
+proc read_sdc_on_parasitics {reload} {
+    read_sdc constraints/flow.sdc
+    uplevel #0 $reload
+    set reference [lindex $::outside 3]
+    lassign [::clock_arrival::measure core_clk] - - means
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] core_clk]
+    set offsets {}
+    foreach corner {slow fast} {
+        lappend offsets [format "%s %+.1f ps" $corner [expr {([dict get $arrivals $corner] - [dict get $means $corner]) * 1e12}]]
+    }
+    puts "Port budgets from [sta::get_full_name $reference], off the mean arrival by [join $offsets {, }]"
 }
 
 proc count_router_violations {report} {
