@@ -63,6 +63,8 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 22    A         global route        16.0      0.0        6.5       0         --     41,655      make REV=vxr_a global-route
 22    B         global route        41.6      0.0        7.1       0         --     41,687      make REV=vxr_b global-route
 22    A         route, stopped      --        --         --        --        2,649  --          make REV=vxr_a route
+23    A         global route        18.9      0.0        -5.1      0         --     41,326      make REV=vxr_a global-route
+23    B         global route        15.7      0.0        -27.9     0         --     41,355      make REV=vxr_b global-route
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -108,6 +110,9 @@ repaired to 25 ps at global route; its hold repair took setup below zero,
 and the stage was run again with a setup guard (run 22, record 14).
 Revision A's route of run 22 was stopped in its fourth pass; its DRC
 column is the router's count after the third.
+Run 23 went back to one hold repair at 10 ps at global route, with the
+port budgets' register chosen again once parasitics are in (record 15),
+from run 22's tree databases.
 
 2. Records
 ==========
@@ -128,6 +133,7 @@ The runs that decided something have a record of their own:
 - 12_signoff_eco_a.rst: sign-off of revision A after its ECO.
 - 13_closure_round.rst: the closure round of both revisions.
 - 14_route_hold_margin.rst: hold margin and setup guard at global route.
+- 15_port_reference.rst: the port budgets' reference register, and run 23.
 
 3. Report excerpts
 ==================

@@ -19,7 +19,14 @@ set start [clock seconds]
 open_timed_database 5_2_route.odb
 set block [ord::get_db_block]
 
-read_sdc_on_parasitics [list read_both_corners [file join $build_dir 5_2_route.spef]]
+# The port budgets' register is chosen on the parasitics that are in when
+# the SDC is read, so the SPEF goes in before it as well as after it: read
+# with none, after the final route of revision A's global route stage in
+# run 23, it took a register 23.5 ps (SS) and 17.5 ps (FF) later than the
+# mean.
+set spef [file join $build_dir 5_2_route.spef]
+read_both_corners $spef
+read_sdc_on_parasitics [list read_both_corners $spef]
 
 proc violation_counts {} {
     set setup [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
