@@ -22,16 +22,17 @@ revision B's from its final database of the first pass through sign-off
 without the ECO (run 15), unless a row says otherwise. Figures from the
 sign-off command are those of run 15 on both revisions.
 
-Revision A has since been laid out again with the closure round's fixes
-and signed off once more (run 20, on its route of run 19 without the ECO
-stage): setup +13.0 ps at SS, +208.1 ps at TT and +251.2 ps at FF, shift
-+724.9 ps, hold -12.2 ps at SS, -6.2 ps at TT and -7.0 ps at FF, 19 pins
-over the slew limit at SS (worst 0.383 ns) and one over the capacitance
-limit (23.4 fF), clock-pin slew 40.3 ps at TT, no router marker, static
-drop 1.53% and power 186.8 mW (both estimates on the typical SRAM view),
-53,074 cells. The tables below have not yet been brought to that layout;
-its pins are those of the fixed outline, which the pin comparison reads
-from the final databases.
+Revision A has since been laid out again and signed off twice more. Its
+latest sign-off (run 24, on its route of run 23 without the ECO stage)
+gave setup +8.8 ps at SS, +171.6 ps at TT and +236.9 ps at FF, shift
++725.7 ps, hold -3.9 ps at SS (one input port), met at TT and -11.0 ps at
+FF (26 queue entries), 15 pins over the slew limit at SS (worst
+0.395 ns), capacitance met, clock-pin slew 47.5 ps at TT, port-register
+skew 34.1 ps at SS, no router marker, static drop 1.53% and power
+186.8 mW (both estimates on the typical SRAM view), 53,297 cells. The
+tables below have not yet been brought to that layout; its pins are those
+of the fixed outline, which the pin comparison reads from the final
+databases.
 
 1. Outline and keep-out
 =======================

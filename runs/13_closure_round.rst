@@ -70,15 +70,17 @@ Revision A's detailed route ended with no marker after eight passes, in
 markers of each pass, by layer and region (``scripts/route_markers.py`` on
 the router's per-pass reports), show that the spine holds nearly all of
 them and that the north row, where the three M4 markers at the stacked
-macros stood in every earlier route, is clean from the fourth pass on:
+macros stood in every earlier route, is clean from the fifth pass on (the
+router writes no file after its first pass, and file N after pass N + 1;
+this table first gave each count one pass early, see record 14):
 
 .. code-block:: text
 
-   pass   1    3697 markers  M2 1602  M3 1131  M4 626  V3 141  |  spine 3104  north row 364  south row 150  egress 79
-   pass   2    2699 markers  M2 1191  M3 850  M4 417  V3 99  |  spine 2417  north row 201  south row 64  egress 17
-   pass   3     144 markers  M2 69  M3 39  M4 28  V3 5  |  spine 132  north row 12
-   pass   4      11 markers  M4 7  M2 2  M3 1  V4 1  |  spine 11
-   pass   5      10 markers  M4 7  M3 1  M2 1  V4 1  |  spine 10
+   after pass   2    3697 markers  M2 1602  M3 1131  M4 626  V3 141  |  spine 3104  north row 364  south row 150  egress 79
+   after pass   3    2699 markers  M2 1191  M3 850  M4 417  V3 99  |  spine 2417  north row 201  south row 64  egress 17
+   after pass   4     144 markers  M2 69  M3 39  M4 28  V3 5  |  spine 132  north row 12
+   after pass   5      11 markers  M4 7  M2 2  M3 1  V4 1  |  spine 11
+   after pass   6      10 markers  M4 7  M3 1  M2 1  V4 1  |  spine 10
 
 The router's passes took 15.0, 21.0, 14.9, 9.0, 3.5, 1.9, 1.8 and 6.5
 minutes, and its memory peaked at 28.7 GB. On the flow's own extraction

@@ -91,15 +91,25 @@ route of the earlier global route beside them:
 
 .. code-block:: text
 
-   pass          run 22                      run 19
-   1             15,976 (37.0 min)           3,697 (15.0 min)
-   2              3,373 (14.0 min)           2,699 (21.0 min)
-   3              2,649 (34.1 min)             144 (14.9 min)
+   after pass    run 22                      run 19
+   1             15,976 (37.0 min)           -- (15.0 min)
+   2              3,751                      3,697 (21.0 min)
+   3              2,964 (34.1 min)           2,699 (14.9 min)
+   4             stopped                       144 (9.0 min)
 
-The router's memory peaked at 31.0 GB (28.7 GB in run 19). The first
-pass left four times run 19's count and the third did not converge as
-run 19's did. The cause has not been found: the hold buffers of the 25 ps
-margin (4,612 in revision A's stage against an unrecorded count in run
-19) crowd the same spine where nearly all of run 19's markers stood, but
-the per-pass marker reports of run 22 were not read by layer and region.
-No figure of revision A's new layout after detailed routing exists.
+The router's memory peaked at 31.0 GB (28.7 GB in run 19).
+
+This table was first written with run 19's column one pass early, which
+made run 22 look as if its third pass had not converged as run 19's did.
+The router writes its marker file ``route_drc.rpt-N.rpt`` after its N-th
+optimization iteration, which is its pass N + 1 (run 23 showed it: the
+file ``-1`` of its route held 3,506 markers, the count that the log gave
+at the end of the second pass). Run 19's counts above come from those
+files, as do run 22's for passes 2 and 3, which still stood in the build
+folder (written at 14:20 and 14:54); run 22's log, which had given 3,373
+and 2,649 for its passes 2 and 3, was overwritten by run 23 and those two
+figures could not be traced. Read this way, run 22's route converged as
+run 19's had up to its stop, and the hold buffers of the 25 ps margin are
+not shown to have slowed it. Its pass times, 37 and 34 minutes against
+15 and 15, are this machine's: run 23's route took 38 and 47.5 minutes
+for its first two passes.

@@ -89,3 +89,114 @@ arrives 300 to 339 ps after the edge against 236 to 246 ps at their
 launching registers: one late branch of the tree, the imbalance of item 5
 of the closure plan, which this run does not change. The ECO stage repairs
 them on the extracted wires.
+
+3. Run 23: revision A's detailed route
+======================================
+
+Revision A's detailed route from the global route above (``make
+REV=vxr_a route``, twelve threads, alone on the machine but for one CI run
+of about 17 minutes during its first pass) ended with no marker after
+five passes, in 8,996 s, with 29.4 GB at its peak. Markers after each
+pass, from the log and from the router's per-pass files
+(``scripts/route_markers.py``, which now names each file by the pass that
+wrote it):
+
+.. code-block:: text
+
+   after pass   violations   time      by layer and region (files)
+   1            19,129       38.4 min
+   2             3,506       47.6 min  M2 1664  M3 1114  M4 466  | spine 2956  north row 339  south row 167
+   3             2,743       33.6 min  M2 1233  M3 891   M4 438  | spine 2468  north row 171  south row 82
+   4               111       16.3 min  M3 41    M2 31    M4 28   | spine 109
+   5                 0        6.1 min
+
+The counts follow run 19's (3,697, 2,699 and 144 after passes 2 to 4) and
+run 22's (3,751 and 2,964 after passes 2 and 3), so neither the hold
+buffers of run 22 nor those of this run changed how the route converges;
+record 14 is corrected on this point. The spine between the macro rows
+holds 84% to 98% of the markers of every pass. The passes take about two
+and a half times as long as run 19's on the earlier machine (15.0, 21.0,
+14.9 and 9.0 minutes), which makes the route the longest stage of
+``make signoff``.
+
+On the flow's extraction, with the port budgets' register read on it
+(``u_queue.entry[3289]_reg``, 0.0 ps off the mean at both corners):
+
+.. code-block:: text
+
+   route (flow extraction)      A
+   setup WNS at SS              +8.8 ps (u_replicator.current[275]_reg to the
+                                clock-gate enable of u_queue.gen_entry[0])
+   hold WNS at SS               -4.9 ps (1 endpoint)
+   hold WNS at FF               -10.9 ps (TNS -89.7)
+   slew pins at SS (flow)       15
+   area (um2)                   41,326
+
+Global route had read +18.9 ps of setup; the route took 10.1 ps of it, well
+inside the 70 ps repair margin. The worst setup path still ends at a
+clock-gate enable, whose gate's clock arrives 244 ps before the launching
+register's (item 2 of the closure plan, not changed in this run).
+
+4. Run 23: revision A's ECO, stopped
+====================================
+
+The ECO stage (``make REV=vxr_a eco``) read the routed SPEF before and
+after the SDC (register ``u_queue.entry[3289]_reg``, 0.0 ps off the mean)
+and found setup +8.8 ps, hold -10.9 ps, 15 slew pins and no capacitance
+pin. It moved the enables of three ``scan_out`` gates to earlier nets of
+the ``scan_en`` tree (1.0 to 2.4 um away), inserted 28 buffers and resized
+8 cells for 24 slew and 1 capacitance violations at its 10% margin, and
+inserted 360 hold buffers for 387 endpoints under its 10 ps hold margin;
+757 nets had their wires removed for the incremental route.
+
+The incremental route stopped at 10% of its first pass on DRT-1231
+(``Pin u_queue.entry\[3531\]_reg/SE does not have access point``), the
+scan-enable pin of a flop that the ECO had not touched. The release of the
+pin's net, written for this case in the previous round, did not act: the
+Tcl error that ``detailed_route`` raises carries only the code
+``DRT-1231``, and the pin's name goes to the log only, so the stage fell
+back to removing every signal wire (55,541 nets) and routing the block
+again from its guides. On this machine that takes about as long as the
+first route (8,996 s), so the stage was stopped after 17 minutes, and
+revision A went through fill, GDS and sign-off without it (``make
+REV=vxr_a NO_ECO=1 final feeds``). Whether freeing a wire can give an
+untouched pin its access point back has not been tried; the pin's access
+points are computed with its neighbours, which the legalization of the
+new cells changes.
+
+5. Run 24: sign-off of revision A's route
+=========================================
+
+Run 24 took revision A's route of run 23 through fill and GDS without the
+ECO stage (``make REV=vxr_a NO_ECO=1 final feeds``, 105 s) and through the
+whole sign-off run with ``--record`` (``signoff run signoff/vxr_a.toml
+--record -j 8 --out build/signoff/vxr_a_run23``, 2,506 s wall, 15.0 GB at
+its peak): SIGNOFF OPEN, with slack and electrical open and every other
+check passed or not applicable. Against run 20 (run 19's route, the same
+flow before this record's changes):
+
+.. code-block:: text
+
+   class          run 20                              run 24
+   setup, SS      +13.0 ps                            +8.8 ps (TT +171.6, FF +236.9)
+   shift, SS      +724.9 ps                           +725.7 ps
+   hold, SS       -12.2 ps (5 endpoints)              -3.9 ps (1: desc_data[64] to config_wdata[64]_reg)
+   hold, TT       -6.2 ps (2)                         +0.1 ps, met
+   hold, FF       -7.0 ps (23)                        -11.0 ps (26: count[7]_reg to u_queue.entry[456]_reg)
+   slew, SS       19 pins, 0.383 ns                   15 pins, 0.395 ns (gen_entry[0] gate enable)
+   capacitance    1 pin, 23.38 fF                     0, met (worst 22.15 fF)
+   clock slew TT  40.3 ps                             47.5 ps, met
+   port skew SS   --                                  34.1 ps (limit 50), met
+   routing        0 markers                           0 markers, met
+   IR, power      1.53%, 186.8 mW                     1.53%, 186.8 mW
+   cells          53,074                              53,297
+
+Sign-off's setup (+8.8 ps) and its hold at SS on the input port (-3.9 ps)
+now agree with the flow's figures after extraction (+8.8 ps, -4.9 ps at
+SS) to about 1 ps, where run 20 differed by 19 ps on the ports. The
+misses left are the hold of the queue entries at FF, which the route
+takes from global route's estimate (-5.1 ps there) and the ECO stage
+repairs, and 15 slew pins, most of them on the clock-gate enable nets of
+the queue, which the ECO's slew repair found as well. Both wait on an ECO
+route that keeps the routed wires (section 4). The power and IR figures
+rest on the SRAMs' typical-only view and are estimates.

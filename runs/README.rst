@@ -65,10 +65,14 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 22    A         route, stopped      --        --         --        --        2,649  --          make REV=vxr_a route
 23    A         global route        18.9      0.0        -5.1      0         --     41,326      make REV=vxr_a global-route
 23    B         global route        15.7      0.0        -27.9     0         --     41,355      make REV=vxr_b global-route
+23    A         detailed route      8.8       0.0        -10.9     --        0      41,326      make REV=vxr_a route
+23    A         ECO, stopped        8.8 (c)   --         -10.9 (c) --        --     --          make REV=vxr_a eco
+24    A         final, sign-off     8.8       --         -11.0     --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
-margin, before legalization. (b) The first route, before repair.
+margin, before legalization. (b) The first route, before repair. (c) The
+ECO stage's figure before its repair.
 
 Run 2 stopped in the tree builder (record 02). Run 3 stopped in hold repair
 at its buffer limit (record 04). Runs 5 and 6 stopped at global route
@@ -112,7 +116,13 @@ Revision A's route of run 22 was stopped in its fourth pass; its DRC
 column is the router's count after the third.
 Run 23 went back to one hold repair at 10 ps at global route, with the
 port budgets' register chosen again once parasitics are in (record 15),
-from run 22's tree databases.
+from run 22's tree databases. Revision A's route of run 23 ended with no
+marker after five passes (8,996 s); its ECO stage was stopped when its
+incremental route fell back to a full route on DRT-1231. Run 24 took the
+route through fill, GDS and the whole sign-off run with ``--record``
+(``signoff run signoff/vxr_a.toml --record -j 8``, 2,506 s, 15.0 GB): setup column
+sign-off's worst at SS, hold column its worst at FF (-3.9 ps at SS, TT
+met). Revision B's route of run 23 started after it.
 
 2. Records
 ==========

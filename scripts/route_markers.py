@@ -48,11 +48,13 @@ def main():
     if not passes:
         sys.exit(f"no per-pass reports {base}-N.rpt")
     for path in passes:
-        number = re.search(r"-(\d+)\.rpt$", path).group(1)
+        # The router writes file -N after its N-th optimization iteration,
+        # which is its pass N + 1 (the first pass writes no file).
+        number = int(re.search(r"-(\d+)\.rpt$", path).group(1)) + 1
         found = markers(path)
         layers = Counter(layer for _, layer, _ in found)
         regions = Counter(region for _, _, region in found)
-        print(f"pass {number:>3}  {len(found):>6} markers  "
+        print(f"after pass {number:>3}  {len(found):>6} markers  "
               + "  ".join(f"{name} {count}" for name, count in layers.most_common(4)) + "  |  "
               + "  ".join(f"{name} {count}" for name, count in regions.most_common(4)))
 

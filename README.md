@@ -11,41 +11,46 @@ read every table. The block is flat in ASAP7 at 1.0 GHz with 18 SRAM
 macros, and is laid out twice from one netlist: revision A, and revision
 B with a strip removed along the north edge.
 
-![Revision A, routed, filled (run 19 route, signed off in run 20)](runs/vxr_a_final.png)
+![Revision A, routed, filled (run 23 route, signed off in run 24)](runs/vxr_a_final.png)
 
-The block is **not signed off**. The sign-off command gives SIGNOFF FAIL on
-both revisions, and every check that fails has a row in `signoff/pending`:
+The block is **not signed off**. The sign-off command gives SIGNOFF OPEN on
+revision A and SIGNOFF FAIL on revision B at its last run, and every check
+that fails has a row in `signoff/pending`:
 
-- `vxr_a:slack`: hold -12.2 ps at SS, -6.2 ps at TT, -7.0 ps at FF on
-  about 30 endpoints; setup is met in every mode and corner (run 20).
-- `vxr_a:electrical`: 19 pins over the 0.32 ns slew limit at SS (worst
-  0.383 ns) and one pin over 23.04 fF (23.4 fF) (run 20).
+- `vxr_a:slack`: hold -3.9 ps at SS on one input port and -11.0 ps at FF
+  on 26 queue entries; hold at TT and setup in every mode and corner are
+  met, setup +8.8 ps at SS (run 24).
+- `vxr_a:electrical`: 15 pins over the 0.32 ns slew limit at SS (worst
+  0.395 ns, a queue clock-gate enable); capacitance is met (run 24).
 - `vxr_b:slack`, `vxr_b:electrical`, `vxr_b:clocks`, `vxr_b:routing`,
   `vxr_b:record`: revision B's last sign-off is that of its first route
   (run 15). The current flow has taken revision B through global route
-  only (runs 21 and 22), so none of the closure work is signed off on B yet.
+  (run 23); its detailed route of run 23 had not ended when this was
+  written, so none of the closure work is signed off on B yet.
 
-Revision A after the closure round (run 20) fails only on hold and on 20
-electrical pins; revision B has not been routed with the current flow.
+Revision A's misses are what the ECO stage repairs on the extracted
+parasitics (360 hold buffers, 28 slew buffers in run 23); its incremental
+route stops on DRT-1231 at a pin that it did not touch, and its fallback,
+a full route, takes 2.5 hours on this machine (runs/15_port_reference.rst).
 `make signoff` has not been run from a clean checkout end to end; its
 stage times are given under "Turnaround".
 
 ## Status of sign-off
 
-Revision A: run 20, the whole sign-off run with `--record` on the routed
-database of run 19 without its ECO stage, at commit 2c81984 (excerpts in
-runs/13_closure_round.rst). Revision B: run 15, its first route without
+Revision A: run 24, the whole sign-off run with `--record` on the routed
+database of run 23 without its ECO stage, at commit d6b9b43 (record
+runs/15_port_reference.rst). Revision B: run 15, its first route without
 the ECO stage, at commit c87cb03 (runs/10_signoff_route.rst).
 
-| Check class | A (run 20) | B (run 15) |
+| Check class | A (run 24) | B (run 15) |
 |---|---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass | pass |
 | size, equiv, rtl, structure, crossings | pass | pass |
 | placement, macros, grid, power, ir, drc, lvs | pass | pass |
 | routing | pass, no marker | 3 M4 spacing markers at SRAM pins |
-| slack | setup +13.0 ps at SS; shift +724.9 ps; hold -12.2 ps SS, -6.2 TT, -7.0 FF | setup -93.3 ps (187), hold -29.1 ps (31), shift -1.42 ns (11) |
-| electrical | 19 slew pins at SS, worst 0.383 ns; 1 capacitance pin, 23.4 fF | 310 slew pins, worst 0.638 ns; 3 capacitance pins, worst 27.7 fF |
-| clocks | pass (clock-pin slew 40.3 ps at TT) | port skew 77.4 ps (50), 3 clock pins at 91.5 ps |
+| slack | setup +8.8 ps at SS; shift +725.7 ps; hold -3.9 ps SS (1), met at TT, -11.0 ps FF (26) | setup -93.3 ps (187), hold -29.1 ps (31), shift -1.42 ns (11) |
+| electrical | 15 slew pins at SS, worst 0.395 ns; capacitance met | 310 slew pins, worst 0.638 ns; 3 capacitance pins, worst 27.7 fF |
+| clocks | pass (clock-pin slew 47.5 ps at TT, port skew 34.1 ps at SS) | port skew 77.4 ps (50), 3 clock pins at 91.5 ps |
 | record | figures in runs/signoff.csv | no row yet |
 
 ## Targets and results
@@ -57,43 +62,51 @@ estimates. Flow figures (global route) are the flow's own estimate.
 
 | Target | Limit | A | B |
 |---|---|---|---|
-| Setup at SS, func, 1.0 GHz | >= 0 ps | +13.0 ps (run 20) | -93.3 ps (run 15) |
-| Hold, func, every corner | >= 0 ps | -12.2 ps at SS (run 20) | -29.1 ps at FF (run 15) |
-| Shift at 100 MHz, SS | >= 0 ps | +724.9 ps (run 20) | -1,422.5 ps (run 15) |
-| Slew at SS | 0.32 ns | 19 pins, 0.383 ns (run 20) | 310 pins, 0.638 ns (run 15) |
-| Clock-pin slew at TT | 60 ps | 40.3 ps (run 20) | 91.5 ps (run 15) |
-| Setup at global route, SS | >= 0 ps | +16.0 ps (run 22) | +41.6 ps (run 22) |
-| Hold at global route, FF | >= 0 ps | +6.5 ps (run 22) | +7.1 ps (run 22) |
-| Global route overflow | 0 | 0 (run 22) | 0 (run 22) |
+| Setup at SS, func, 1.0 GHz | >= 0 ps | +8.8 ps (run 24) | -93.3 ps (run 15) |
+| Hold, func, every corner | >= 0 ps | -11.0 ps at FF, -3.9 ps at SS (run 24) | -29.1 ps at FF (run 15) |
+| Shift at 100 MHz, SS | >= 0 ps | +725.7 ps (run 24) | -1,422.5 ps (run 15) |
+| Slew at SS | 0.32 ns | 15 pins, 0.395 ns (run 24) | 310 pins, 0.638 ns (run 15) |
+| Clock-pin slew at TT | 60 ps | 47.5 ps (run 24) | 91.5 ps (run 15) |
+| Setup at global route, SS | >= 0 ps | +18.9 ps (run 23) | +15.7 ps (run 23) |
+| Hold at global route, FF | >= 0 ps | -5.1 ps (run 23) | -27.9 ps (run 23) |
+| Global route overflow | 0 | 0 (run 23) | 0 (run 23) |
 | SRAM clock lead at FF | >= 50 ps (plan) | 34.1 ps (runs 19, 21, tree stage) | 38.4 ps (run 21, tree stage) |
-| Router violations | 0 | 0 (run 19) | 3 (run 9) |
-| DRC deck, LVS | 0, clean | 0, clean (run 20) | 0, clean (run 15) |
-| Static IR drop | <= 3% | 1.53% (run 20) | 2.19% (run 15) |
-| Power, bench workload | -- | 186.8 mW (run 20) | 187.0 mW (run 15) |
-| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 20) | 75,836 um2 (run 15) |
-| Latency, descriptor to first header | <= 14 cycles | 12 (run 20, bench) | same RTL |
-| Lookup rate, copy rate | 100% | 100%, 100% (run 20) | same RTL |
-| Line and branch coverage | >= 90% | 99.8%, 99.4% | same RTL |
+| Router violations | 0 | 0 (run 23) | 3 (run 9) |
+| DRC deck, LVS | 0, clean | 0, clean (run 24) | 0, clean (run 15) |
+| Static IR drop | <= 3% | 1.53% (run 24) | 2.19% (run 15) |
+| Power, bench workload | -- | 186.8 mW (run 24) | 187.0 mW (run 15) |
+| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 24) | 75,836 um2 (run 15) |
+| Latency, descriptor to first header | <= 14 cycles | 12 (run 24, bench) | same RTL |
+| Lookup rate, copy rate | 100% | 100%, 100% (run 24) | same RTL |
+| Line and branch coverage | >= 90% | 99.8%, 99.4% (run 24) | same RTL |
 | Mutants caught | 85%, 70% control | 100%, 100% | same RTL |
 | SLVT share of cells | <= 28% | 2.12% (run 15) | 1.91% (run 15) |
 
 The SRAM clock lead at FF is below the plan's 50 ps on both revisions
 since the tree stage balances the gated branches (review IR-2); sign-off's
-clock checks passed on revision A with it (run 20). Run 22 (record 14) laid both
-revisions out again with 25 ps of hold margin at global route; revision
-A's detailed route of it was stopped in its fourth pass with 2,649 router
-violations, so its sign-off figures do not exist yet.
+clock checks passed on revision A with it (run 24). Run 23 (record 15)
+took the port budgets' reference register from the parasitics, which
+brought the flow's hold on the input ports to within about 1 ps of
+sign-off's (19 ps apart in run 20), and went back to one hold repair at
+10 ps at global route.
 
 ## Turnaround
 
-`make signoff` has not been timed from a clean checkout. Stage times of
-run 21 at six threads: floorplan 35 s, global placement 93 s, placement
-649 s, tree 1,322 s; global route of run 22 3,955 s (A) and 4,389 s (B); revision
-A's detailed route of run 19 took 4,651 s at twelve threads (28.7 GB), and
-its sign-off run (run 20) 3,175 s at four jobs (15.0 GB). `make signoff`
-overlaps revision B's steps up to global route with revision A's route,
-and revision A's sign-off with revision B's route, so that at most one
-detailed route runs at a time.
+`make signoff` has not been timed from a clean checkout. Stage times on
+this machine, at six threads a stage: floorplan 35 s, global placement
+93 s, placement 649 s, tree 1,322 s (run 21); global route 1,057 s (A) and
+1,197 s (B) (run 23); revision A's detailed route 8,996 s at twelve
+threads with 30.2 GB at its peak (run 23, five passes; the same route
+took 4,651 s on the earlier machine in run 19); fill and GDS 105 s; the
+sign-off run 2,506 s at eight jobs with 15.0 GB (run 24). That is about
+4.1 hours for one revision from synthesis to its sign-off verdict. The
+detailed routes cannot run side by side (about 30 GB each), so `make
+signoff` overlaps revision B's steps up to global route with revision A's
+route, and revision A's sign-off with revision B's route; from these stage
+times one `make signoff` of both revisions without the ECO stage would take
+about 7.5 hours on this machine (an estimate, not a timed run), over the
+six-hour goal, most of it in the two detailed routes. The ECO stage with
+its fallback full route would add a second detailed route per revision.
 
 ## RTL freeze
 
