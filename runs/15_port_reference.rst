@@ -159,10 +159,21 @@ back to removing every signal wire (55,541 nets) and routing the block
 again from its guides. On this machine that takes about as long as the
 first route (8,996 s), so the stage was stopped after 17 minutes, and
 revision A went through fill, GDS and sign-off without it (``make
-REV=vxr_a NO_ECO=1 final feeds``). Whether freeing a wire can give an
-untouched pin its access point back has not been tried; the pin's access
-points are computed with its neighbours, which the legalization of the
-new cells changes.
+REV=vxr_a NO_ECO=1 final feeds``).
+
+A diagnosis session then ran the ECO script on the same inputs up to its
+route (not a flow stage; its database was not saved) and looked at the
+failing pin. The flop ``u_queue.entry[3531]_reg`` kept its master and
+place; no new, moved or resized cell stood within 2 um of it (39 cells
+near it, all unchanged); its scan-enable net ``net5824``, a leaf of the
+``scan_en`` tree, was not among the 757 nets stripped and kept its wire.
+The ECO's 388 new cells and 8 resized ones (six inverters and two AO21
+gates, one of them ``_48664_``, the slew driver of the worst setup path)
+stood elsewhere. So the pin lost its access point without any change near
+it, and the cause lies in how the router's incremental mode takes the
+access points of untouched instances, which has not been read. Freeing the
+pin's net, as the stage's release path meant to do, is therefore not
+expected to help either, and that path is removed from the stage.
 
 5. Run 24: sign-off of revision A's route
 =========================================

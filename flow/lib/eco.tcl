@@ -247,50 +247,20 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
     set route_mode full
     destroy_signal_wires $block
 }
-# A pin named by DRT-1231 has its net's wires removed as well, and the route
-# runs again, up to five times, before the whole block is routed from its
-# guides. Returns the net's name, or "" when the message names no pin.
-proc release_pin_net {block message} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-        return ""
-    }
-    # The router prints the database's name, whose brackets may or may not
-    # be escaped there; both spellings are tried.
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-        return ""
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        return ""
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    return [$net getName]
-}
-
+# An earlier version freed the net of the pin that DRT-1231 names and routed
+# again before the full route. It never acted: the Tcl error carries only the
+# code, and the pin's name goes to the log. In run 23 the pin named had no
+# changed cell near it and its net kept its wire (runs/15_port_reference.rst),
+# so freeing the net was not expected to help, and the path was removed.
 set_thread_count $::env(ROUTE_THREADS)
-set released {}
-while {[catch {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1} message]} {
+if {[catch {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1} message]} {
     if {$route_mode eq "full" || ![string match *DRT-1231* $message]} {
         error $message
-    }
-    set net [release_pin_net $block $message]
-    if {$net ne "" && [llength $released] < 5 && $net ni $released} {
-        lappend released $net
-        puts "ECO: incremental route stopped ($message); wires of $net removed, route again"
-        continue
     }
     puts "ECO: incremental route stopped ($message); full route from the guides"
     set route_mode full
     destroy_signal_wires $block
+    detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
 }
 set_thread_count $::env(THREADS)
 
@@ -304,7 +274,6 @@ extract_to $spef
 read_sdc_on_parasitics [list read_both_corners $spef]
 write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $touched] \
     "detailed route" $route_mode \
-    "nets released on DRT-1231" [llength $released] \
     "scan_out gates moved" [llength $gate_moves] \
     "router violations" [count_router_violations [report_file eco_drc.rpt]] \
     "before" $before "after" [violation_counts]]

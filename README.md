@@ -80,7 +80,7 @@ estimates. Flow figures (global route) are the flow's own estimate.
 | Lookup rate, copy rate | 100% | 100%, 100% (run 24) | same RTL |
 | Line and branch coverage | >= 90% | 99.8%, 99.4% (run 24) | same RTL |
 | Mutants caught | 85%, 70% control | 100%, 100% | same RTL |
-| SLVT share of cells | <= 28% | 2.12% (run 15) | 1.91% (run 15) |
+| SLVT share of cells | <= 28% | 1.18% (run 24, make vt-mix) | 1.91% (run 15) |
 
 The SRAM clock lead at FF is below the plan's 50 ps on both revisions
 since the tree stage balances the gated branches (review IR-2); sign-off's
