@@ -211,3 +211,25 @@ repairs, and 15 slew pins, most of them on the clock-gate enable nets of
 the queue, which the ECO's slew repair found as well. Both wait on an ECO
 route that keeps the routed wires (section 4). The power and IR figures
 rest on the SRAMs' typical-only view and are estimates.
+
+6. Run 24: revision A's own checks
+==================================
+
+On the final database of run 24 (``make REV=vxr_a NO_ECO=1`` with each check, each
+beside its ``-bad`` target):
+
+.. code-block:: text
+
+   check-floorplan-final   pass (outline, keep-out, macros, pins, 16 chains of 626 and 627 flops)
+   scan-sim                pass, 827 shifts through all 16 chains, 0 mismatches
+   vt-mix                  pass, SLVT 627 of 53,297 cells (1.18%; 28% at most), runs/vxr_a_vt_mix.txt
+   spares-list             pass, 544 spare gates in 136 groups (1.02%), all inputs tied, runs/vxr_a_spares.txt
+   views                   pass: GDS, DEF, LEF, netlists, SPEF, SDC, Liberty at SS and FF read back
+                           (port timing within 2.0 ps of the timer; worst 0.32 ps)
+
+Each ``-bad`` target's damaged copy was rejected: a wire through the
+keep-out and an SLVT share of 33.7% (floorplan check), a moved scan link
+(scan shift), the SLVT share (Vt mix), a floating spare input (spare
+listing), and a deleted instance and an altered setup value (views). The pin comparison of revision B against revision A
+(``make pins``) needs both final databases and was not run, since
+revision B has no final database from the current flow.
