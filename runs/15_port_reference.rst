@@ -90,6 +90,17 @@ launching registers: one late branch of the tree, the imbalance of item 5
 of the closure plan, which this run does not change. The ECO stage repairs
 them on the extracted wires.
 
+A session on both revisions' global-route databases followed each queue
+entry's gated clock net through its buffers (not a flow stage). Each
+entry's gate clocks 273 registers spread over the whole spine (revision B:
+x 97 to 284 um, y 78 to 176 um), through 69 to 74 buffers in B and 58 to
+61 in A. The arrivals at FF within one branch span 18 to 28 ps on most
+branches of both revisions, but 60 ps (257 to 318 ps) on revision B's
+``gen_entry[4]``, the branch of the failing entries; the scan chains link
+registers of different branches. Keeping each entry's registers near its
+gate, or balancing the leaves within each gated branch, and ordering the
+chains within a branch are the fixes at the cause; none is made yet.
+
 3. Run 23: revision A's detailed route
 ======================================
 
