@@ -223,12 +223,17 @@ global_connect
 
 # The layers come from set_routing_layers, M2 to M7. The route keeps the
 # wires of untouched nets. It can stop with DRT-1231, a pin without an access
-# point, on a net that the ECO did not touch (seen on revision A, run 12,
-# 47 minutes into the route). The stage then removes every signal wire and routes the
-# whole block again from its guides, as the first route did; that takes about
-# as long as the incremental route here. ECO_ROUTE=full in the environment
-# takes that path from the start, with the same result as the fallback,
-# since the failed route writes nothing back to the database.
+# point, on a net that the ECO did not touch (revision A: run 12, 47 minutes
+# in; run 23 at u_queue.entry[3531]_reg/SE, with no changed cell within 2 um
+# of the pin). The error names the pin in the log only, so the route's log is
+# captured: the wires of the named pin's net are removed as well, and the
+# route runs again, up to four times. The sign-off tool's notes on closing
+# (signoff help closing, ASAP7 at 20,000 cells and more) report that this
+# routed an ECO of 40 hold buffers clean in 15 minutes where the first try
+# had stopped. If that does not converge, the stage removes every signal wire and
+# routes the whole block again from its guides, as the first route did.
+# ECO_ROUTE=full in the environment takes that path from the start; a failed
+# route writes nothing back to the database.
 proc destroy_signal_wires {block} {
     set count 0
     foreach net [$block getNets] {
@@ -242,25 +247,67 @@ proc destroy_signal_wires {block} {
     puts "ECO: wires of $count nets removed, to be routed again from their guides"
 }
 
+# The nets of the pins that a DRT-1231 log names, as a list of dbNet.
+proc pins_without_access {block log} {
+    set nets {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $log] {
+        set cut [string last / $pin]
+        set inst_name [string map {\\ ""} [string range $pin 0 [expr {$cut - 1}]]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        }
+        if {$inst eq "NULL"} {
+            puts "ECO: DRT-1231 pin $pin: no such instance"
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "ECO: DRT-1231 pin $pin: no such pin or no net"
+            continue
+        }
+        lappend nets [$iterm getNet]
+    }
+    return $nets
+}
+
 set route_mode incremental
+set route_attempts 0
+set freed_nets {}
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
     set route_mode full
     destroy_signal_wires $block
 }
-# An earlier version freed the net of the pin that DRT-1231 names and routed
-# again before the full route. It never acted: the Tcl error carries only the
-# code, and the pin's name goes to the log. In run 23 the pin named had no
-# changed cell near it and its net kept its wire (runs/15_port_reference.rst),
-# so freeing the net was not expected to help, and the path was removed.
 set_thread_count $::env(ROUTE_THREADS)
-if {[catch {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1} message]} {
+while 1 {
+    incr route_attempts
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
     if {$route_mode eq "full" || ![string match *DRT-1231* $message]} {
         error $message
     }
-    puts "ECO: incremental route stopped ($message); full route from the guides"
+    set nets [pins_without_access $block $route_log]
+    set fresh {}
+    foreach net $nets {
+        if {[$net getName] in $freed_nets} continue
+        lappend fresh $net
+    }
+    if {$route_attempts < 5 && [llength $fresh]} {
+        foreach net $fresh {
+            lappend freed_nets [$net getName]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "ECO: incremental route stopped on DRT-1231 (attempt $route_attempts); wires of [join [lmap n $fresh {$n getName}] {, }] removed, route again"
+        continue
+    }
+    puts "ECO: incremental route stopped on DRT-1231 (attempt $route_attempts, no new pin named); full route from the guides"
     set route_mode full
     destroy_signal_wires $block
-    detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
 }
 set_thread_count $::env(THREADS)
 
@@ -274,6 +321,8 @@ extract_to $spef
 read_sdc_on_parasitics [list read_both_corners $spef]
 write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $touched] \
     "detailed route" $route_mode \
+    "route attempts" $route_attempts \
+    "nets freed after DRT-1231" [llength $freed_nets] \
     "scan_out gates moved" [llength $gate_moves] \
     "router violations" [count_router_violations [report_file eco_drc.rpt]] \
     "before" $before "after" [violation_counts]]

@@ -36,9 +36,14 @@ proc extract_to {spef} {
 # +6.8 ps of hold at SS on desc_data[58] in the flow and -12.2 ps in
 # sign-off. Read again with the parasitics in, the SDC took a register
 # within 0.1 ps of the mean at both corners (runs/15_port_reference.rst).
-# The parasitics are set again after it, since a load that the SDC sets
-# after them is timed wrongly until they are.
+# The parasitics are set before the SDC is read, so that the register is
+# chosen on the current wires, and again after it, since a load that the
+# SDC sets after them is timed wrongly until they are. Set only after it, a
+# caller whose parasitics were not yet in chose on none: revision A's final
+# read in the global route stage of run 23 took a register 23.5 ps (SS)
+# and 17.5 ps (FF) later than the mean.
 proc read_sdc_on_parasitics {reload} {
+    uplevel #0 $reload
     read_sdc constraints/flow.sdc
     uplevel #0 $reload
     set reference [lindex $::outside 3]
