@@ -145,7 +145,7 @@ $(REPORT_DIR)/place.done: $(BUILD_DIR)/reports/place.hash
 # Clock tree and post-tree repair
 # ----------------------------------------------------------------------------
 CTS_INPUTS   := $(BUILD_DIR)/3_place.odb $(COMMON_TCL) flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/stage.tcl \
-                constraints/flow.sdc
+                flow/lib/clock_eco.tcl flow/lib/scan.tcl flow/lib/scan_order.tcl constraints/flow.sdc
 
 cts: $(BUILD_DIR)/4_cts.odb
 

@@ -258,7 +258,8 @@ on the flow's extraction, and has not been through sign-off.
 =======
 
 Every flip-flop is a scan flip-flop on one of 16 chains, from
-``scan_in[k]`` to ``scan_out[k]``, stitched in placement order. The
+``scan_in[k]`` to ``scan_out[k]``, stitched in placement order and
+stitched again by clock leaf once the tree is built (section 5.1). The
 chains were traced with ``scripts/scan_chains.tcl`` on copies of the
 final databases (runs 16 and 15), with the same result in both
 revisions, as given in the following table. A chain is inverting when
@@ -278,6 +279,21 @@ stage of the reset synchronizer. ``scan_out[k]`` is the AND of
 ``scan_en`` and the last flop of chain k, so it is 0 whenever
 ``scan_en`` is 0. The flop order of a chain changes with every
 placement and is written by ``make scan-netlist REV=...``.
+
+5.1 Chain order
+---------------
+
+Each chain keeps its length, its ports and its output gate when it is
+stitched again after the tree (``flow/lib/scan_order.tcl``). The flops
+are grouped by the leaf net of the tree that clocks them, the groups are
+taken west to east into the chains, a group at a chain's edge being split
+by place, and each chain runs south along the west half of its band and
+back north along the east half. Within every four neighbouring groups
+the latest clock goes first, so that most links between groups run from
+a later clock to an earlier one. On revision B's tree of run 26 this
+took the links between flops on one leaf from 1,103 to 8,264 of 10,003,
+lengthened the links from 26,261 um to 63,823 um in all, and the tree
+stage's hold buffers fell from 8,333 to 2,470 (runs/16_scan_order.rst).
 
 Shift runs at up to 100 MHz with ``scan_en`` at 1 and ``rst_n`` at 1.
 ``scan_en`` is timed only in shift mode, from the port to the

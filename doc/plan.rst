@@ -206,7 +206,11 @@ wrapper ORs the synchronized reset into every enable, so each gated
 group is clocked while reset is asserted.
 
 Every flip-flop is a scan flip-flop on one of 16 chains of equal
-length, stitched in placement order. No chain ends on the first stage
+length. The chains are stitched in placement order after global
+placement, and stitched again once the clock tree is built, leaf by
+leaf: each chain takes whole groups of flops that share a leaf net of
+the tree, west to east, so that most links join two flops with the same
+clock arrival and need no hold buffer. No chain ends on the first stage
 of the reset synchronizer. ``scan_out`` is the AND of ``scan_en`` and
 the chain's last flop, so it is 0 in functional operation. That AND
 gate is the only path between two ports (``scan_en`` to ``scan_out``),

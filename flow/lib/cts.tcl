@@ -6,6 +6,8 @@ source flow/lib/common.tcl
 source flow/lib/stage.tcl
 source flow/lib/clock.tcl
 source flow/lib/clock_eco.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
 
 set start [clock seconds]
 
@@ -55,6 +57,14 @@ balance_branches $block $clock_net
 clock_eco_repair_slew $block 1
 estimate_parasitics -placement
 clock_eco_repair_port_skew $block 1
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree's leaves
+# ----------------------------------------------------------------------------
+# With the tree built, each chain is stitched again leaf by leaf
+# (scan_order.tcl), before the hold repair sees its links.
+scan_reorder_chains $block
 estimate_parasitics -placement
 set pre_repair [clock_figures $sram_pins]
 
