@@ -68,6 +68,16 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 23    A         detailed route      8.8       0.0        -10.9     --        0      41,326      make REV=vxr_a route
 23    A         ECO, stopped        8.8 (c)   --         -10.9 (c) --        --     --          make REV=vxr_a eco
 24    A         final, sign-off     8.8       --         -11.0     --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
+25    A         tree                14.4      0.0        4.5       --        --     --          make REV=vxr_a cts
+25    B         tree                10.8      0.0        2.9       --        --     --          make REV=vxr_b cts
+25    A         global route        33.4      0.0        -5.1      0         --     41,326      make REV=vxr_a global-route
+25    B         global route        9.4       0.0        -7.1      0         --     41,362      make REV=vxr_b global-route
+25    A         detailed route      7.7       0.0        -12.2     --        0      41,326      make REV=vxr_a route
+25    A         ECO, stopped        7.7 (c)   --         -12.2 (c) --        --     --          make REV=vxr_a eco
+26    B         tree                9.4       0.0        -1.1      --        --     --          make REV=vxr_b cts
+26    B         global route        20.3      0.0        -14.9     0         --     40,760      make REV=vxr_b global-route
+26    A         tree                16.4      0.0        4.4       --        --     --          make REV=vxr_a cts
+26    A         global route        39.5      0.0        -1.8      0         --     40,765      make REV=vxr_a global-route
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -122,7 +132,16 @@ incremental route fell back to a full route on DRT-1231. Run 24 took the
 route through fill, GDS and the whole sign-off run with ``--record``
 (``signoff run signoff/vxr_a.toml --record -j 8``, 2,506 s, 15.0 GB): setup column
 sign-off's worst at SS, hold column its worst at FF (-3.9 ps at SS, TT
-met). Revision B's route of run 23 started after it.
+met). Revision B's route of run 23 started after it and did not end: the
+machine was replaced, and ``build/`` began empty.
+Run 25 laid both revisions out again from synthesis on the new machine,
+with the SDC read on the current parasitics before as well as after each
+read and the ECO route's retry on DRT-1231 (record 16). Revision A's route
+of run 25 ended with no marker after five passes (5,612 s, 29.3 GB); its ECO
+stage got past two DRT-1231 stops and was stopped by hand in the third
+attempt's third pass, before writing its database. Run 26 stitches the scan
+chains again by clock leaf after the tree (record 16); its rows come from
+the same placement databases as run 25's.
 
 2. Records
 ==========
@@ -144,6 +163,7 @@ The runs that decided something have a record of their own:
 - 13_closure_round.rst: the closure round of both revisions.
 - 14_route_hold_margin.rst: hold margin and setup guard at global route.
 - 15_port_reference.rst: the port budgets' reference register, and run 23.
+- 16_scan_order.rst: run 25 on a new machine, the scan chains stitched again by clock leaf (run 26), and revision A's ECO of run 25.
 
 3. Report excerpts
 ==================

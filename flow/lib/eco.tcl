@@ -81,16 +81,50 @@ proc enable_tree_nets {block} {
 }
 
 # A gate whose enable arrives later than the lead after the tree's first net
-# moves to the nearest tree net within it. Returns the moves as gate, new net,
-# distance in um.
+# moves to the nearest tree net within it. Returns the moves as gate, enable
+# pin, new net, distance in um.
+#
+# The enable pin is the gate input whose net is on the scan_en tree, not a
+# fixed pin name: the resizer swaps the AND gate's inputs, and on revision
+# A's route of run 25 scan_out_gate_7, 10 and 15 had the chain's last flop
+# on A and the enable on B. The ECO of run 25 took pin A for the enable, so
+# it would have tied those three chains' data inputs to scan_en; its route
+# was stopped before the database was written (runs/16_scan_order.rst).
+#
+# Only a gate whose own paths miss or nearly miss is moved: the flow SDC
+# times scan_en to scan_out with the shift mode's 2 ns (set_max_delay), and
+# a gate with at least gate_slack_margin (ps) at its output keeps its
+# enable, since a move strips the wires of two scan-enable tree nets.
 set gate_lead 0.6e-9
+set gate_slack_margin 50.0
+proc scan_out_enable_pin {inst tree_nets} {
+    set found ""
+    foreach name {A B} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {[lsearch -exact -index 0 $tree_nets [$iterm getNet]] >= 0
+            || [llength [[$iterm getNet] getBTerms]]} {
+            if {$found ne ""} {
+                error "[$inst getName]: both inputs are on the scan_en tree"
+            }
+            set found $iterm
+        }
+    }
+    return $found
+}
+
 proc plan_scan_out_taps {block} {
     set nets [enable_tree_nets $block]
     set first [tcl::mathfunc::min {*}[lmap item $nets {lindex $item 1}]]
     set moves {}
     foreach inst [$block getInsts] {
         if {![string match scan_out_gate_* [$inst getName]]} continue
-        set enable [$inst findITerm A]
+        set enable [scan_out_enable_pin $inst $nets]
+        if {$enable eq ""} {
+            error "[$inst getName]: no input on the scan_en tree"
+        }
+        set slack [get_property [sta::find_pin "[$inst getName]/Y"] slack_max]
+        if {$slack ne "" && $slack >= $::gate_slack_margin} continue
         set current [lsearch -inline -index 0 $nets [$enable getNet]]
         if {$current ne "" && [lindex $current 1] <= $first + $::gate_lead} continue
         lassign [$enable getAvgXY] - gx gy
@@ -106,7 +140,7 @@ proc plan_scan_out_taps {block} {
             }
         }
         if {$best eq "" || $best eq [$enable getNet]} continue
-        lappend moves [list $inst $best [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        lappend moves [list $inst [[$enable getMTerm] getName] $best [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
     return $moves
 }
@@ -115,13 +149,13 @@ proc plan_scan_out_taps {block} {
 proc tap_scan_out_gates {moves} {
     set changed {}
     foreach move $moves {
-        lassign $move inst net distance
-        set enable [$inst findITerm A]
+        lassign $move inst pin net distance
+        set enable [$inst findITerm $pin]
         set old [$enable getNet]
         $enable disconnect
         $enable connect $net
         lappend changed $old $net
-        puts [format "ECO: %s enable from %s to %s, %.1f um away" [$inst getName] [$old getName] [$net getName] $distance]
+        puts [format "ECO: %s enable %s from %s to %s, %.1f um away" [$inst getName] $pin [$old getName] [$net getName] $distance]
     }
     return [lsort -unique $changed]
 }

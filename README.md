@@ -24,16 +24,26 @@ that fails has a row in `signoff/pending`:
   0.395 ns, a queue clock-gate enable); capacitance is met (run 24).
 - `vxr_b:slack`, `vxr_b:electrical`, `vxr_b:clocks`, `vxr_b:routing`,
   `vxr_b:record`: revision B's last sign-off is that of its first route
-  (run 15). The current flow has taken revision B through global route
-  (run 23); its detailed route of run 23 had not ended when this was
-  written, so none of the closure work is signed off on B yet.
+  (run 15). Its route of run 23 was lost when the machine was replaced,
+  and its route of run 26, with the scan chains stitched again by clock
+  leaf, had not ended when this was written, so none of the closure work
+  is signed off on B yet.
 
 Revision A's misses are what the ECO stage repairs on the extracted
-parasitics (360 hold buffers, 28 slew buffers in run 23); its incremental
-route stops on DRT-1231 at a pin that it did not touch, and its fallback,
-a full route, takes 2.5 hours on this machine (runs/15_port_reference.rst).
-`make signoff` has not been run from a clean checkout end to end; its
-stage times are given under "Turnaround".
+parasitics (370 hold buffers, 29 slew buffers in run 25). In run 25 its
+route got past two DRT-1231 stops by freeing the nets that the router
+named, but was still converging after 85 minutes and was stopped; the
+same run found that its `scan_out` gate moves took the wrong gate input,
+which is fixed and not yet run (runs/16_scan_order.rst). `make signoff`
+has not been run from a clean checkout end to end; its stage times are
+given under "Turnaround".
+
+Run 26 stitches the scan chains again after the clock tree, by leaf net.
+It took the tree stage's hold buffers from 8,095 to 2,355 (A) and from
+8,333 to 2,470 (B), and the cells at global route from 53,296 to 47,847
+(A) and from 53,823 to 47,843 (B), with setup at global route +39.5 ps
+(A) and +20.3 ps (B) and no overflow (runs/16_scan_order.rst). Neither
+revision's run-26 layout has been signed off yet.
 
 ## Status of sign-off
 
@@ -67,9 +77,9 @@ estimates. Flow figures (global route) are the flow's own estimate.
 | Shift at 100 MHz, SS | >= 0 ps | +725.7 ps (run 24) | -1,422.5 ps (run 15) |
 | Slew at SS | 0.32 ns | 15 pins, 0.395 ns (run 24) | 310 pins, 0.638 ns (run 15) |
 | Clock-pin slew at TT | 60 ps | 47.5 ps (run 24) | 91.5 ps (run 15) |
-| Setup at global route, SS | >= 0 ps | +18.9 ps (run 23) | +15.7 ps (run 23) |
-| Hold at global route, FF | >= 0 ps | -5.1 ps (run 23) | -27.9 ps (run 23) |
-| Global route overflow | 0 | 0 (run 23) | 0 (run 23) |
+| Setup at global route, SS | >= 0 ps | +39.5 ps (run 26) | +20.3 ps (run 26) |
+| Hold at global route, FF | >= 0 ps | -1.8 ps (run 26) | -14.9 ps (run 26) |
+| Global route overflow | 0 | 0 (run 26) | 0 (run 26) |
 | SRAM clock lead at FF | >= 50 ps (plan) | 34.1 ps (runs 19, 21, tree stage) | 38.4 ps (run 21, tree stage) |
 | Router violations | 0 | 0 (run 23) | 3 (run 9) |
 | DRC deck, LVS | 0, clean | 0, clean (run 24) | 0, clean (run 15) |
@@ -92,21 +102,20 @@ sign-off's (19 ps apart in run 20), and went back to one hold repair at
 
 ## Turnaround
 
-`make signoff` has not been timed from a clean checkout. Stage times on
-this machine, at six threads a stage: floorplan 35 s, global placement
-93 s, placement 649 s, tree 1,322 s (run 21); global route 1,057 s (A) and
-1,197 s (B) (run 23); revision A's detailed route 8,996 s at twelve
-threads with 30.2 GB at its peak (run 23, five passes; the same route
-took 4,651 s on the earlier machine in run 19); fill and GDS 105 s; the
-sign-off run 2,506 s at eight jobs with 15.0 GB (run 24). That is about
-4.1 hours for one revision from synthesis to its sign-off verdict. The
-detailed routes cannot run side by side (about 30 GB each), so `make
-signoff` overlaps revision B's steps up to global route with revision A's
-route, and revision A's sign-off with revision B's route; from these stage
-times one `make signoff` of both revisions without the ECO stage would take
-about 7.5 hours on this machine (an estimate, not a timed run), over the
-six-hour goal, most of it in the two detailed routes. The ECO stage with
-its fallback full route would add a second detailed route per revision.
+`make signoff` has not been timed from a clean checkout. The machine was
+replaced before run 25. Stage times on the current machine, at six
+threads a stage: floorplan 23 s, global placement 42 s, placement 377 s,
+tree 705 s, global route 709 s (A) and 939 s (B) (run 25); revision A's
+detailed route 5,612 s at twelve threads with 29.3 GB at its peak (run
+25, five passes). The sign-off run has not been timed on this machine
+(2,506 s at eight jobs on the previous one, run 24). That is about 2.8
+hours for one revision from synthesis to its sign-off verdict without
+the ECO stage. The detailed routes cannot run side by side (about 30 GB
+each), so one `make signoff` of both revisions without the ECO stage
+would take about 4.5 hours here (an estimate from stage times, not a
+timed run). The ECO stage's route took 28 to 32 GB and about 15 minutes
+a pass over the whole block in run 25, so with it `make signoff` would
+not fit six hours until the ECO's route is small.
 
 ## RTL freeze
 
