@@ -216,3 +216,55 @@ of scan-enable nets that the ECO had not touched (``net5824``, 12 pins,
 and ``net6191``, 18 pins). Why the router finds no access point there
 after an ECO, where the first route found one, is not established. The
 ECO stage with these changes has not yet been run.
+
+7. Run 26: revision B's route and sign-off
+==========================================
+
+Revision B's route of run 26 (``make REV=vxr_b route``, twelve threads)
+ended with no marker after eight passes (20,916 / 4,113 / 3,423 / 230 /
+17 / 1 / 1 / 0), in 5,328 s with 30.1 GB at its peak. Its flow extraction
+read setup -5.8 ps at SS, hold -7.2 ps at SS and -24.6 ps at FF. It went
+to fill and GDS without the ECO stage (``make REV=vxr_b NO_ECO=1 final
+feeds``) and through the whole sign-off run with ``--record``
+(``signoff run signoff/vxr_b.toml --record -j 8``, 1,241 s, 10.0 GB):
+SIGNOFF FAIL. Against run 15, revision B's last sign-off:
+
+.. code-block:: text
+
+   class          run 15                           run 26
+   setup, SS      -93.3 ps (187 endpoints)         -5.8 ps (1)
+   shift          -1.42 ns (11)                    met
+   hold, SS       --                               -7.5 ps (2)
+   hold, TT       --                               -13.0 ps (19)
+   hold, FF       -29.1 ps (31)                    -24.6 ps (77)
+   slew, SS       310 pins, worst 0.638 ns         12 pins, worst 0.394 ns
+   capacitance    3 pins, worst 27.7 fF            met
+   port skew, SS  77.4 ps                          112.0 ps (1 of 672)
+   clock slew, TT 91.5 ps (3 pins)                 85.2 ps (2 pins)
+   routing        3 M4 markers at SRAM pins        0
+   IR drop        2.19%                            2.19%
+   power          187.0 mW                         186.9 mW
+
+The routing and record checks failed only because their pending rows no
+longer had anything to hold (routing met, figures written to
+runs/signoff.csv); both rows are removed. The FF hold misses are on the
+queue entries of one late gated branch (worst ``context_valid_reg`` to
+``u_queue.entry[3309]_reg/D``), as at global route. The port-skew miss is
+one register, ``record_data[63]_reg``, 112 ps after the port registers'
+mean at SS.
+
+The project's own checks on the run-26 final database of revision B:
+``make scan-sim`` passed (827 shifts through all 16 chains, lengths 627 and
+626, polarity as before) and its bad case was rejected; ``vt-mix`` passed
+(SLVT 1.43%, 684 of 47,843 cells); ``spares-list`` passed (516 gates in 129
+groups, 1.08%); each bad case was rejected. ``check-floorplan-final``
+FAILED: chain 5 ends on ``u_reset_sync.first_stage_reg``, the reset
+synchronizer's first stage. The reorder kept the scan stitching's rule
+against that, but tested only for flops whose D sits on the ``rst_n``
+port's net, and by the tree stage a buffer (``wire6502``) stands between
+them, so the test found no first stage. The reorder now follows the
+port's net through buffers and stops if it finds no first stage; a
+session on run 26's tree database found ``u_reset_sync.first_stage_reg``
+with the new procedure and none with the old. The tree stage has not been
+run again with it. The hand-off views and the pin comparison were not
+run on run 26.

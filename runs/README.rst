@@ -78,6 +78,8 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 26    B         global route        20.3      0.0        -14.9     0         --     40,760      make REV=vxr_b global-route
 26    A         tree                16.4      0.0        4.4       --        --     --          make REV=vxr_a cts
 26    A         global route        39.5      0.0        -1.8      0         --     40,765      make REV=vxr_a global-route
+26    B         detailed route      -5.8      -5.8       -24.6     --        0      40,760      make REV=vxr_b route
+26    B         final, sign-off     -5.8      --         -24.6     --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -141,7 +143,11 @@ of run 25 ended with no marker after five passes (5,612 s, 29.3 GB); its ECO
 stage got past two DRT-1231 stops and was stopped by hand in the third
 attempt's third pass, before writing its database. Run 26 stitches the scan
 chains again by clock leaf after the tree (record 16); its rows come from
-the same placement databases as run 25's.
+the same placement databases as run 25's. Revision B's route of run 26
+ended with no marker after eight passes (5,328 s, 30.1 GB), and went
+through fill, GDS and the whole sign-off run with ``--record`` without the
+ECO stage (1,241 s, 10.0 GB); its columns are sign-off's worst at SS
+(setup) and FF (hold).
 
 2. Records
 ==========

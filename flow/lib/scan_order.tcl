@@ -70,6 +70,36 @@ proc scan_chain_orders {block} {
     return $chains
 }
 
+# First stages of synchronizers: flops whose D comes from the asynchronous
+# reset port, directly or through buffers. By the tree stage the port has a
+# buffer of its own, so scan.tcl's test on the port net alone finds none:
+# run 26 of revision B ended chain 5 on u_reset_sync.first_stage_reg, whose
+# D sat behind wire6502 (make check-floorplan-final failed on it).
+proc scan_sync_first_stages {block} {
+    set names {}
+    set queue [list [[$block findBTerm $::reset_port] getNet]]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [$net getName] in $seen} continue
+        lappend seen [$net getName]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend names [$inst getName]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {![llength $names]} {
+        error "scan reorder: no synchronizer first stage found behind $::reset_port"
+    }
+    return $names
+}
+
 # Clock arrival (s) of a flop at one corner, from a measure dict.
 proc scan_flop_arrival {pins inst corner} {
     set pin [sta::find_pin "[$inst getName]/CLK"]
@@ -123,7 +153,7 @@ proc scan_reorder_chains {block} {
         error "scan reorder: a chain traced back from its scan_out gate has no flop (lengths $lengths)"
     }
     set before [scan_link_figures $chains $pins 10e-12]
-    set first_stages [synchronizer_first_stages $block]
+    set first_stages [scan_sync_first_stages $block]
 
     # Leaf groups over the whole block, west to east by their centre.
     set groups [dict create]

@@ -22,12 +22,14 @@ that fails has a row in `signoff/pending`:
   met, setup +8.8 ps at SS (run 24).
 - `vxr_a:electrical`: 15 pins over the 0.32 ns slew limit at SS (worst
   0.395 ns, a queue clock-gate enable); capacitance is met (run 24).
-- `vxr_b:slack`, `vxr_b:electrical`, `vxr_b:clocks`, `vxr_b:routing`,
-  `vxr_b:record`: revision B's last sign-off is that of its first route
-  (run 15). Its route of run 23 was lost when the machine was replaced,
-  and its route of run 26, with the scan chains stitched again by clock
-  leaf, had not ended when this was written, so none of the closure work
-  is signed off on B yet.
+- `vxr_b:slack`: setup -5.8 ps at SS on one endpoint; hold -7.5 ps at SS
+  (2), -13.0 ps at TT (19), -24.6 ps at FF (77, queue entries); shift met
+  (run 26, without the ECO stage).
+- `vxr_b:electrical`: 12 pins over the slew limit at SS (worst 0.394 ns);
+  capacitance met (run 26).
+- `vxr_b:clocks`: port-register skew 112.0 ps at SS on one of 672 port
+  registers (`record_data[63]_reg`), clock-pin slew 85.2 ps at TT on 2
+  pins (run 26).
 
 Revision A's misses are what the ECO stage repairs on the extracted
 parasitics (370 hold buffers, 29 slew buffers in run 25). In run 25 its
@@ -42,26 +44,34 @@ Run 26 stitches the scan chains again after the clock tree, by leaf net.
 It took the tree stage's hold buffers from 8,095 to 2,355 (A) and from
 8,333 to 2,470 (B), and the cells at global route from 53,296 to 47,847
 (A) and from 53,823 to 47,843 (B), with setup at global route +39.5 ps
-(A) and +20.3 ps (B) and no overflow (runs/16_scan_order.rst). Neither
-revision's run-26 layout has been signed off yet.
+(A) and +20.3 ps (B) and no overflow (runs/16_scan_order.rst). Revision B's
+run-26 route, without the ECO stage, went through sign-off with
+`--record`: SIGNOFF FAIL on slack, clocks and electrical (open) and on
+two pending rows that no longer failed (routing, record), which are
+removed. Revision A's run-26 layout has not been routed yet. The
+project's floorplan check failed on B's run-26 database: chain 5 ends on
+the reset synchronizer's first stage, because the reorder's test did not
+see the buffer on the reset port; the test is fixed and not yet run
+(runs/16_scan_order.rst).
 
 ## Status of sign-off
 
 Revision A: run 24, the whole sign-off run with `--record` on the routed
 database of run 23 without its ECO stage, at commit d6b9b43 (record
-runs/15_port_reference.rst). Revision B: run 15, its first route without
-the ECO stage, at commit c87cb03 (runs/10_signoff_route.rst).
+runs/15_port_reference.rst). Revision B: run 26, the whole sign-off run with
+`--record` on its route of run 26 without the ECO stage, at commit d4339b4
+(record runs/16_scan_order.rst).
 
-| Check class | A (run 24) | B (run 15) |
+| Check class | A (run 24) | B (run 26) |
 |---|---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass | pass |
 | size, equiv, rtl, structure, crossings | pass | pass |
 | placement, macros, grid, power, ir, drc, lvs | pass | pass |
-| routing | pass, no marker | 3 M4 spacing markers at SRAM pins |
-| slack | setup +8.8 ps at SS; shift +725.7 ps; hold -3.9 ps SS (1), met at TT, -11.0 ps FF (26) | setup -93.3 ps (187), hold -29.1 ps (31), shift -1.42 ns (11) |
-| electrical | 15 slew pins at SS, worst 0.395 ns; capacitance met | 310 slew pins, worst 0.638 ns; 3 capacitance pins, worst 27.7 fF |
-| clocks | pass (clock-pin slew 47.5 ps at TT, port skew 34.1 ps at SS) | port skew 77.4 ps (50), 3 clock pins at 91.5 ps |
-| record | figures in runs/signoff.csv | no row yet |
+| routing | pass, no marker | pass, no marker |
+| slack | setup +8.8 ps at SS; shift +725.7 ps; hold -3.9 ps SS (1), met at TT, -11.0 ps FF (26) | setup -5.8 ps at SS (1); shift met; hold -7.5 ps SS (2), -13.0 ps TT (19), -24.6 ps FF (77) |
+| electrical | 15 slew pins at SS, worst 0.395 ns; capacitance met | 12 slew pins at SS, worst 0.394 ns; capacitance met |
+| clocks | pass (clock-pin slew 47.5 ps at TT, port skew 34.1 ps at SS) | port skew 112.0 ps at SS (50) on 1 register, 2 clock pins at 85.2 ps at TT |
+| record | figures in runs/signoff.csv | figures in runs/signoff.csv |
 
 ## Targets and results
 
@@ -72,25 +82,25 @@ estimates. Flow figures (global route) are the flow's own estimate.
 
 | Target | Limit | A | B |
 |---|---|---|---|
-| Setup at SS, func, 1.0 GHz | >= 0 ps | +8.8 ps (run 24) | -93.3 ps (run 15) |
-| Hold, func, every corner | >= 0 ps | -11.0 ps at FF, -3.9 ps at SS (run 24) | -29.1 ps at FF (run 15) |
-| Shift at 100 MHz, SS | >= 0 ps | +725.7 ps (run 24) | -1,422.5 ps (run 15) |
-| Slew at SS | 0.32 ns | 15 pins, 0.395 ns (run 24) | 310 pins, 0.638 ns (run 15) |
-| Clock-pin slew at TT | 60 ps | 47.5 ps (run 24) | 91.5 ps (run 15) |
+| Setup at SS, func, 1.0 GHz | >= 0 ps | +8.8 ps (run 24) | -5.8 ps (run 26) |
+| Hold, func, every corner | >= 0 ps | -11.0 ps at FF, -3.9 ps at SS (run 24) | -24.6 ps at FF, -7.5 ps at SS (run 26) |
+| Shift at 100 MHz, SS | >= 0 ps | +725.7 ps (run 24) | met (run 26) |
+| Slew at SS | 0.32 ns | 15 pins, 0.395 ns (run 24) | 12 pins, 0.394 ns (run 26) |
+| Clock-pin slew at TT | 60 ps | 47.5 ps (run 24) | 85.2 ps (run 26) |
 | Setup at global route, SS | >= 0 ps | +39.5 ps (run 26) | +20.3 ps (run 26) |
 | Hold at global route, FF | >= 0 ps | -1.8 ps (run 26) | -14.9 ps (run 26) |
 | Global route overflow | 0 | 0 (run 26) | 0 (run 26) |
 | SRAM clock lead at FF | >= 50 ps (plan) | 34.1 ps (runs 19, 21, tree stage) | 38.4 ps (run 21, tree stage) |
-| Router violations | 0 | 0 (run 23) | 3 (run 9) |
-| DRC deck, LVS | 0, clean | 0, clean (run 24) | 0, clean (run 15) |
-| Static IR drop | <= 3% | 1.53% (run 24) | 2.19% (run 15) |
-| Power, bench workload | -- | 186.8 mW (run 24) | 187.0 mW (run 15) |
-| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 24) | 75,836 um2 (run 15) |
+| Router violations | 0 | 0 (run 25) | 0 (run 26) |
+| DRC deck, LVS | 0, clean | 0, clean (run 24) | 0, clean (run 26) |
+| Static IR drop | <= 3% | 1.53% (run 24) | 2.19% (run 26) |
+| Power, bench workload | -- | 186.8 mW (run 24) | 186.9 mW (run 26) |
+| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 24) | 75,836 um2 (run 26) |
 | Latency, descriptor to first header | <= 14 cycles | 12 (run 24, bench) | same RTL |
 | Lookup rate, copy rate | 100% | 100%, 100% (run 24) | same RTL |
 | Line and branch coverage | >= 90% | 99.8%, 99.4% (run 24) | same RTL |
 | Mutants caught | 85%, 70% control | 100%, 100% | same RTL |
-| SLVT share of cells | <= 28% | 1.18% (run 24, make vt-mix) | 1.91% (run 15) |
+| SLVT share of cells | <= 28% | 1.18% (run 24, make vt-mix) | 1.43% (run 26, make vt-mix) |
 
 The SRAM clock lead at FF is below the plan's 50 ps on both revisions
 since the tree stage balances the gated branches (review IR-2); sign-off's
