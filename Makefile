@@ -169,7 +169,7 @@ $(eval $(call database_stage,5_2_route,flow/lib/detail_route.tcl,$(DRT_INPUTS),$
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-ECO_INPUTS   := $(BUILD_DIR)/5_2_route.odb $(COMMON_TCL) flow/lib/eco.tcl flow/lib/stage.tcl \
+ECO_INPUTS   := $(BUILD_DIR)/5_2_route.odb $(COMMON_TCL) flow/lib/eco.tcl flow/lib/clock_eco.tcl flow/lib/stage.tcl \
                 flow/lib/post_cts.tcl constraints/flow.sdc
 
 eco: $(BUILD_DIR)/5_3_eco.odb

@@ -80,6 +80,10 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 26    A         global route        39.5      0.0        -1.8      0         --     40,765      make REV=vxr_a global-route
 26    B         detailed route      -5.8      -5.8       -24.6     --        0      40,760      make REV=vxr_b route
 26    B         final, sign-off     -5.8      --         -24.6     --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
+27    A         tree                16.4      0.0        4.4       --        --     --          make REV=vxr_a global-route
+27    B         tree                9.4       0.0        -1.1      --        --     --          make REV=vxr_b global-route
+27    A         global route        20.5      0.0        14.5      0         --     40,820      make REV=vxr_a global-route
+27    B         global route        36.1      0.0        14.9      0         --     40,803      make REV=vxr_b global-route
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -170,6 +174,7 @@ The runs that decided something have a record of their own:
 - 14_route_hold_margin.rst: hold margin and setup guard at global route.
 - 15_port_reference.rst: the port budgets' reference register, and run 23.
 - 16_scan_order.rst: run 25 on a new machine, the scan chains stitched again by clock leaf (run 26), and revision A's ECO of run 25.
+- 17_grt_hold.rst: run 27, chain ends near the mean clock, hold repaired on the final global route, clock leaves split in the ECO.
 
 3. Report excerpts
 ==================

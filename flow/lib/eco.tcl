@@ -13,6 +13,7 @@
 source flow/lib/common.tcl
 source flow/lib/stage.tcl
 source flow/lib/post_cts.tcl
+source flow/lib/clock_eco.tcl
 
 set start [clock seconds]
 
@@ -174,11 +175,100 @@ foreach net [$block getNets] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock-pin slew on the routed wires
+# ----------------------------------------------------------------------------
+# The tree stage splits leaves whose pins read over 45 ps on the placement
+# estimate, but a leaf's routed wire can read twice that: in run 26 of
+# revision B, u_ingress.stage5_handle[20]_reg and [25]_reg sat 35 um west
+# of their leaf buffer and read 89.4 ps at SS on the extracted wires
+# (85.2 ps at TT in sign-off, against 60 ps). Leaves with a pin over 55 ps
+# at SS on the SPEF are split here: the slow pins, and the pins nearer to
+# them than to the driver, go to a copy of the driver at the slow pins'
+# centre. The SRAM clock pins are left alone.
+# The tree stage's repair names its copies eco_clock_split_N, which the
+# routed database already holds, so the copies made here take names of their
+# own; the helpers are the tree stage's.
+set clock_eco(slew_target) 55e-12
+proc eco_split_clock_leaves {block} {
+    set changed {}
+    set index 0
+    foreach net [clock_eco_leaf_nets $block] {
+        set sinks [clock_eco_sinks $net]
+        if {[clock_eco_drives_buffers $net]} {
+            # A register on a trunk goes to the nearest leaf of its gate.
+            lappend changed {*}[clock_eco_move_to_leaf $block $net $sinks]
+            continue
+        }
+        set slow {}
+        foreach iterm $sinks {
+            if {![[[$iterm getInst] getMaster] isBlock] && [clock_eco_slew $iterm] > $::clock_eco(slew_target)} {
+                lappend slow $iterm
+            }
+        }
+        if {![llength $slow] || [llength $sinks] < 2} continue
+        # The pins over the target and, with them, the pins nearer to them
+        # than to the driver go to a copy of the driver at their centre.
+        set driver [clock_eco_driver $net]
+        lassign [[$driver findITerm Y] getAvgXY] - dx dy
+        set sx 0.0; set sy 0.0
+        foreach iterm $slow {
+            lassign [clock_eco_xy $iterm] x y
+            set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / [llength $slow]}]
+        set cy [expr {$sy / [llength $slow]}]
+        set moved {}
+        foreach iterm $sinks {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [clock_eco_xy $iterm] x y
+            if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+                lappend moved $iterm
+            }
+        }
+        if {[llength $moved] == [llength $sinks]} continue
+        set worst [tcl::mathfunc::max {*}[lmap iterm $slow {clock_eco_slew $iterm}]]
+        while {[$block findInst "eco_route_clock_split_$index"] ne "NULL"} {
+            incr index
+        }
+        set name "eco_route_clock_split_$index"
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set copy_net [odb::dbNet_create $block "${name}_net"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $copy setPlacementStatus PLACED
+        puts [format "ECO clock slew: %s, %d of %d pins (worst %.1f ps) to %s" [$net getName] \
+            [llength $moved] [llength $sinks] [expr {$worst * 1e12}] $name]
+        lappend changed $net [[$driver findITerm A] getNet] $copy_net
+    }
+    return $changed
+}
+proc clock_slew_pins {block} {
+    set count 0
+    foreach net [clock_eco_leaf_nets $block] {
+        foreach iterm [clock_eco_sinks $net] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            if {[clock_eco_slew $iterm] > $::clock_eco(slew_target)} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 set before [violation_counts]
+dict set before clock_slew [clock_slew_pins $block]
 puts "ECO before: $before"
 set gate_moves [plan_scan_out_taps $block]
 set clean [expr {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0
-                 && [dict get $before slew] == 0 && [dict get $before cap] == 0 && ![llength $gate_moves]}]
+                 && [dict get $before slew] == 0 && [dict get $before cap] == 0
+                 && [dict get $before clock_slew] == 0 && ![llength $gate_moves]}]
 
 if {$clean} {
     puts "ECO: nothing to repair"
@@ -198,13 +288,22 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set gate_nets [tap_scan_out_gates $gate_moves]
+set clock_nets {}
+if {[dict get $before clock_slew] > 0} {
+    set clock_nets [lsort -unique [eco_split_clock_leaves $block]]
+}
 if {[dict get $before slew] > 0 || [dict get $before cap] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
 }
 if {[dict get $before setup_wns] < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired here to 3 ps, not to the flow's 10 ps: on the extracted
+# wires the flow's figures stood within 0.3 ps of sign-off's at SS and FF
+# (run 26 of revision B), and the global route stage now leaves 15 ps, so
+# that every endpoint between 0 and 10 ps would only grow the ECO's route.
+set eco_hold_margin 3.0
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -223,7 +322,7 @@ foreach inst $locked {
 check_placement -verbose
 
 set touched [dict create]
-foreach net $gate_nets {
+foreach net [concat $gate_nets $clock_nets] {
     dict set touched [$net getName] $net
 }
 foreach inst [$block getInsts] {
@@ -358,7 +457,8 @@ write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $tou
     "route attempts" $route_attempts \
     "nets freed after DRT-1231" [llength $freed_nets] \
     "scan_out gates moved" [llength $gate_moves] \
+    "clock nets split or moved" [llength $clock_nets] \
     "router violations" [count_router_violations [report_file eco_drc.rpt]] \
-    "before" $before "after" [violation_counts]]
+    "before" $before "after" [dict merge [violation_counts] [dict create clock_slew [clock_slew_pins $block]]]]
 
 stage_time eco $start

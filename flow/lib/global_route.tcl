@@ -92,6 +92,44 @@ if {$overflow > 0} {
     error "global route left $overflow overflow; see [report_file congestion.rpt]"
 }
 
+# ----------------------------------------------------------------------------
+# Hold on the final route
+# ----------------------------------------------------------------------------
+# The final route moves the clock wires as well, and with them the late
+# gated branches: in run 26 of revision B the first repair had left every
+# hold endpoint at +10 ps or more, and the final route's estimate read
+# -14.9 ps at FF on u_queue.entry[3306]_reg/D, whose capture clock stands
+# 88 ps after its launch (27 endpoints under zero). The detailed route took
+# another 9.7 ps (-24.6 ps in sign-off). Hold is therefore repaired once more
+# on the final route, to a margin that covers that loss, with the cells in
+# place kept where they are and only the new buffers' nets routed again
+# (runs/17_grt_hold.rst).
+set final_hold_margin 15.0
+read_sdc_on_parasitics {estimate_parasitics -global_routing}
+set block [ord::get_db_block]
+set placed_before [$block getInsts]
+global_route -start_incremental
+repair_timing -hold -hold_margin $final_hold_margin -setup_margin $hold_setup_guard
+set locked {}
+foreach inst $placed_before {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+set incremental_report [report_file congestion_hold.rpt]
+file delete -force $incremental_report
+global_route -end_incremental -congestion_report_file $incremental_report
+if {[file exists $incremental_report] && [file size $incremental_report] > 0} {
+    error "the incremental route after the hold repair left overflow; see $incremental_report"
+}
+
 # The worst hold endpoints on the final route's estimate are kept, for the
 # ECO stage's repair on the extracted wires to be compared with.
 read_sdc_on_parasitics {estimate_parasitics -global_routing}

@@ -22,6 +22,10 @@
 # Window of leaves, in place order, that are taken latest first.
 set scan_order_window 4
 
+# Flops at each end of a chain among which the one clocked nearest the mean
+# arrival becomes its first or last flop (see scan_port_ends).
+set scan_port_window 64
+
 # Each chain traced back from its scan_out gate: the net at its first
 # flop's SI (behind the scan_in port's buffer), its flops in order from
 # scan_in, and the buffers that repair put on its links.
@@ -109,6 +113,62 @@ proc scan_flop_arrival {pins inst corner} {
     return [dict get $pins $pin $corner]
 }
 
+# Offset (s) of a flop's clock from the mean arrival, the larger of the two
+# corners; a flop without an arrival counts as far off.
+proc scan_port_offset {pins means inst} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set arrival [scan_flop_arrival $pins $inst $corner]
+        if {$arrival eq ""} {
+            return 1.0
+        }
+        set worst [expr {max($worst, abs($arrival - [dict get $means $corner]))}]
+    }
+    return $worst
+}
+
+# The first and last flops of a chain are port registers: sign-off holds
+# their clocks within 50 ps of the mean arrival at every corner. The leaf
+# order alone put u_replicator's copy_clk branch at the end of a chain in
+# run 26 of revision B, and record_data[63]_reg stood 112.0 ps late at SS.
+# Among the first and the last scan_port_window flops, the one nearest the
+# mean moves to the chain's head and to its tail (never a synchronizer's
+# first stage). Returns the order and the two offsets before and after.
+proc scan_port_ends {ordered pins means first_stages} {
+    set before [list [scan_port_offset $pins $means [lindex $ordered 0]] \
+                     [scan_port_offset $pins $means [lindex $ordered end]]]
+    set window [expr {min($::scan_port_window, [llength $ordered] / 2)}]
+    set best 0
+    set best_offset [scan_port_offset $pins $means [lindex $ordered 0]]
+    for {set i 1} {$i < $window} {incr i} {
+        set offset [scan_port_offset $pins $means [lindex $ordered $i]]
+        if {$offset < $best_offset} {
+            set best $i
+            set best_offset $offset
+        }
+    }
+    set ordered [linsert [lreplace $ordered $best $best] 0 [lindex $ordered $best]]
+    set last [expr {[llength $ordered] - 1}]
+    set best -1
+    set best_offset 2.0
+    for {set i $last} {$i > $last - $window} {incr i -1} {
+        set inst [lindex $ordered $i]
+        if {[$inst getName] in $first_stages} continue
+        set offset [scan_port_offset $pins $means $inst]
+        if {$offset < $best_offset} {
+            set best $i
+            set best_offset $offset
+        }
+    }
+    if {$best < 0} {
+        error "scan reorder: no flop to end a chain among its last $window"
+    }
+    set ordered [concat [lreplace $ordered $best $best] [list [lindex $ordered $best]]]
+    set after [list [scan_port_offset $pins $means [lindex $ordered 0]] \
+                    [scan_port_offset $pins $means [lindex $ordered end]]]
+    return [list $ordered $before $after]
+}
+
 # Links (count) whose capture flop's clock arrives more than a threshold
 # after its launch flop's, at FF, and links within one leaf net.
 proc scan_link_figures {chains pins threshold} {
@@ -142,7 +202,7 @@ proc scan_link_figures {chains pins threshold} {
 }
 
 proc scan_reorder_chains {block} {
-    lassign [::clock_arrival::measure core_clk] - pins -
+    lassign [::clock_arrival::measure core_clk] - pins means
     set traces {}
     for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
         lappend traces [scan_chain_trace $block $chain]
@@ -236,9 +296,13 @@ proc scan_reorder_chains {block} {
             }
         }
 
-        # A chain must not end on a synchronizer's first stage.
+        # Head and tail near the mean arrival; a chain must not end on a
+        # synchronizer's first stage.
+        lassign [scan_port_ends $ordered $pins $means $first_stages] ordered ends_before ends_after
+        puts [format "Scan chain %2d ends off the mean clock: head %.1f ps, tail %.1f ps (leaf order %.1f ps, %.1f ps)" \
+            [llength $new_chains] {*}[lmap t [concat $ends_after $ends_before] {expr {$t * 1e12}}]]
         if {[[lindex $ordered end] getName] in $first_stages} {
-            set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
+            error "scan reorder: chain [llength $new_chains] ends on a synchronizer's first stage"
         }
         lappend new_chains $ordered
     }
