@@ -84,6 +84,11 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 27    B         tree                9.4       0.0        -1.1      --        --     --          make REV=vxr_b global-route
 27    A         global route        20.5      0.0        14.5      0         --     40,820      make REV=vxr_a global-route
 27    B         global route        36.1      0.0        14.9      0         --     40,803      make REV=vxr_b global-route
+27    B         detailed route      -5.9      -9.1       -4.7      --        0      40,803      make REV=vxr_b route
+27    A         detailed route      -13.4     -27.1      2.7       --        0      40,820      make REV=vxr_a route
+27    B         final, sign-off     -5.9      --         -4.7      --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
+27    A         final, sign-off     -13.4     --         met       --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
+27    B         ECO, stopped        -5.9 (c)  --         -4.7 (c)  --        --     --          make REV=vxr_b eco
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -152,6 +157,15 @@ ended with no marker after eight passes (5,328 s, 30.1 GB), and went
 through fill, GDS and the whole sign-off run with ``--record`` without the
 ECO stage (1,241 s, 10.0 GB); its columns are sign-off's worst at SS
 (setup) and FF (hold).
+Run 27 takes the chain ends near the mean clock, repairs hold a second
+time on the global route stage's final route and splits slow clock leaves
+in the ECO stage (record 17), from run 25's placement databases. Both
+routes ended with no marker (A 5,914 s, 29.2 GB; B 5,702 s, 30.9 GB) and
+went through fill, GDS and the whole sign-off run without the ECO stage
+and without ``--record`` (``-j 3``); their final rows give sign-off's
+worst at SS (setup) and FF (hold). Revision B's ECO stopped on DRT-1231 in
+its route's third pass and was stopped by hand in its second attempt,
+before writing its database.
 
 2. Records
 ==========

@@ -11,67 +11,61 @@ read every table. The block is flat in ASAP7 at 1.0 GHz with 18 SRAM
 macros, and is laid out twice from one netlist: revision A, and revision
 B with a strip removed along the north edge.
 
-![Revision A, routed, filled (run 23 route, signed off in run 24)](runs/vxr_a_final.png)
+![Revision A, routed, filled (run 27 route, without the ECO stage)](runs/vxr_a_final.png)
 
-The block is **not signed off**. The sign-off command gives SIGNOFF OPEN on
-revision A and SIGNOFF FAIL on revision B at its last run, and every check
-that fails has a row in `signoff/pending`:
+The block is **not signed off**. The sign-off command's last verdicts are
+SIGNOFF OPEN on revision A and SIGNOFF FAIL on revision B (run 27, both
+routes without the ECO stage, not recorded; the recorded rows in
+runs/signoff.csv are still those of run 24 for A and run 26 for B). Every
+check that fails has a row in `signoff/pending`:
 
-- `vxr_a:slack`: hold -3.9 ps at SS on one input port and -11.0 ps at FF
-  on 26 queue entries; hold at TT and setup in every mode and corner are
-  met, setup +8.8 ps at SS (run 24).
-- `vxr_a:electrical`: 15 pins over the 0.32 ns slew limit at SS (worst
-  0.395 ns, a queue clock-gate enable); capacitance is met (run 24).
-- `vxr_b:slack`: setup -5.8 ps at SS on one endpoint; hold -7.5 ps at SS
-  (2), -13.0 ps at TT (19), -24.6 ps at FF (77, queue entries); shift met
-  (run 26, without the ECO stage).
-- `vxr_b:electrical`: 12 pins over the slew limit at SS (worst 0.394 ns);
-  capacitance met (run 26).
-- `vxr_b:clocks`: port-register skew 112.0 ps at SS on one of 672 port
-  registers (`record_data[63]_reg`), clock-pin slew 85.2 ps at TT on 2
-  pins (run 26).
+- `vxr_a:slack`: setup -13.4 ps at SS on 3 endpoints (the clock-gate
+  enables of `u_queue.gen_entry[3]`); hold is met at SS, TT and FF, and
+  shift is met (run 27).
+- `vxr_a:electrical`: 10 pins over the 0.32 ns slew limit at SS (worst
+  0.365 ns) and one pin at 23.4 fF against 23.04 fF (run 27).
+- `vxr_b:slack`: setup -5.9 ps at SS on 2 endpoints (a `u_way0`
+  configuration register to the write data of two SRAMs); hold -4.7 ps at
+  FF on 4 endpoints of one input port path, met at SS and TT; shift met
+  (run 27).
+- `vxr_b:electrical`: 16 pins over the slew limit at SS (worst 0.382 ns);
+  capacitance met (run 27).
 
-Revision A's misses are what the ECO stage repairs on the extracted
-parasitics (370 hold buffers, 29 slew buffers in run 25). In run 25 its
-route got past two DRT-1231 stops by freeing the nets that the router
-named, but was still converging after 85 minutes and was stopped; the
-same run found that its `scan_out` gate moves took the wrong gate input,
-which is fixed and not yet run (runs/16_scan_order.rst). `make signoff`
-has not been run from a clean checkout end to end; its stage times are
-given under "Turnaround".
+Revision B's clocks check now passes (port-register skew and clock-pin
+slew; run 26 had 112.0 ps and 85.2 ps), and its pending row is removed.
+The remaining misses are those that the ECO stage repairs on the
+extracted wires. On revision B it planned 35 slew buffers, one resize and
+9 hold buffers (97 nets), but its route stopped on DRT-1231 in its third
+pass and its retry, at 1,796 violations after its first pass, was stopped by hand; revision A's ECO has not been
+run on run 27 (runs/17_grt_hold.rst). `make signoff` has not been run
+from a clean checkout end to end; its stage times are given under
+"Turnaround".
 
-Run 26 stitches the scan chains again after the clock tree, by leaf net.
-It took the tree stage's hold buffers from 8,095 to 2,355 (A) and from
-8,333 to 2,470 (B), and the cells at global route from 53,296 to 47,847
-(A) and from 53,823 to 47,843 (B), with setup at global route +39.5 ps
-(A) and +20.3 ps (B) and no overflow (runs/16_scan_order.rst). Revision B's
-run-26 route, without the ECO stage, went through sign-off with
-`--record`: SIGNOFF FAIL on slack, clocks and electrical (open) and on
-two pending rows that no longer failed (routing, record), which are
-removed. Revision A's run-26 layout has not been routed yet. The
-project's floorplan check failed on B's run-26 database: chain 5 ends on
-the reset synchronizer's first stage, because the reorder's test did not
-see the buffer on the reset port; the test is fixed and not yet run
-(runs/16_scan_order.rst).
+Run 27 took each scan chain's ends near the mean clock arrival (port
+skew), repaired hold a second time on the global route stage's final
+route (hold at FF: B's routed hold went from -24.6 ps in run 26 to
+-4.7 ps, A's is met), and gave the ECO stage a split of clock leaves that
+read slow on the extracted wires. The floorplan check's miss of run 26
+(chain 5 ending on the reset synchronizer's first stage) is fixed in the
+tree stage of run 27; the project's own checks were not run on run 27.
 
 ## Status of sign-off
 
-Revision A: run 24, the whole sign-off run with `--record` on the routed
-database of run 23 without its ECO stage, at commit d6b9b43 (record
-runs/15_port_reference.rst). Revision B: run 26, the whole sign-off run with
-`--record` on its route of run 26 without the ECO stage, at commit d4339b4
-(record runs/16_scan_order.rst).
+Both revisions: run 27, the whole sign-off run without `--record` on each
+route of run 27 without its ECO stage, from the flow at commit 534f61e
+(record runs/17_grt_hold.rst). The last runs with `--record`, whose
+figures are in runs/signoff.csv, are run 24 (A) and run 26 (B).
 
-| Check class | A (run 24) | B (run 26) |
+| Check class | A (run 27) | B (run 27) |
 |---|---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass | pass |
 | size, equiv, rtl, structure, crossings | pass | pass |
 | placement, macros, grid, power, ir, drc, lvs | pass | pass |
 | routing | pass, no marker | pass, no marker |
-| slack | setup +8.8 ps at SS; shift +725.7 ps; hold -3.9 ps SS (1), met at TT, -11.0 ps FF (26) | setup -5.8 ps at SS (1); shift met; hold -7.5 ps SS (2), -13.0 ps TT (19), -24.6 ps FF (77) |
-| electrical | 15 slew pins at SS, worst 0.395 ns; capacitance met | 12 slew pins at SS, worst 0.394 ns; capacitance met |
-| clocks | pass (clock-pin slew 47.5 ps at TT, port skew 34.1 ps at SS) | port skew 112.0 ps at SS (50) on 1 register, 2 clock pins at 85.2 ps at TT |
-| record | figures in runs/signoff.csv | figures in runs/signoff.csv |
+| slack | setup -13.4 ps at SS (3); shift met; hold met at SS, TT and FF | setup -5.9 ps at SS (2); shift met; hold +3.6 ps SS, +0.5 ps TT, -4.7 ps FF (4) |
+| electrical | 10 slew pins at SS, worst 0.365 ns; 1 pin at 23.4 fF | 16 slew pins at SS, worst 0.382 ns; capacitance met |
+| clocks | pass | pass (clock-pin slew 43.1 ps at TT) |
+| record | not recorded (run 24 in runs/signoff.csv) | not recorded (run 26 in runs/signoff.csv) |
 
 ## Targets and results
 
@@ -82,16 +76,18 @@ estimates. Flow figures (global route) are the flow's own estimate.
 
 | Target | Limit | A | B |
 |---|---|---|---|
-| Setup at SS, func, 1.0 GHz | >= 0 ps | +8.8 ps (run 24) | -5.8 ps (run 26) |
-| Hold, func, every corner | >= 0 ps | -11.0 ps at FF, -3.9 ps at SS (run 24) | -24.6 ps at FF, -7.5 ps at SS (run 26) |
-| Shift at 100 MHz, SS | >= 0 ps | +725.7 ps (run 24) | met (run 26) |
-| Slew at SS | 0.32 ns | 15 pins, 0.395 ns (run 24) | 12 pins, 0.394 ns (run 26) |
-| Clock-pin slew at TT | 60 ps | 47.5 ps (run 24) | 85.2 ps (run 26) |
-| Setup at global route, SS | >= 0 ps | +39.5 ps (run 26) | +20.3 ps (run 26) |
-| Hold at global route, FF | >= 0 ps | -1.8 ps (run 26) | -14.9 ps (run 26) |
-| Global route overflow | 0 | 0 (run 26) | 0 (run 26) |
+| Setup at SS, func, 1.0 GHz | >= 0 ps | -13.4 ps (run 27) | -5.9 ps (run 27) |
+| Hold, func, every corner | >= 0 ps | met at SS, TT and FF (run 27) | -4.7 ps at FF, +3.6 ps at SS, +0.5 ps at TT (run 27) |
+| Shift at 100 MHz, SS | >= 0 ps | met (run 27) | met (run 27) |
+| Slew at SS | 0.32 ns | 10 pins, 0.365 ns (run 27) | 16 pins, 0.382 ns (run 27) |
+| Capacitance | 23.04 fF | 1 pin, 23.4 fF at FF (run 27) | met (run 27) |
+| Clock-pin slew at TT | 60 ps | met (run 27) | 43.1 ps (run 27) |
+| Port-register skew | 50 ps of the mean | met (run 27) | met (run 27) |
+| Setup at global route, SS | >= 0 ps | +20.5 ps (run 27) | +36.1 ps (run 27) |
+| Hold at global route, FF | >= 0 ps | +14.5 ps (run 27) | +14.9 ps (run 27) |
+| Global route overflow | 0 | 0 (run 27) | 0 (run 27) |
 | SRAM clock lead at FF | >= 50 ps (plan) | 34.1 ps (runs 19, 21, tree stage) | 38.4 ps (run 21, tree stage) |
-| Router violations | 0 | 0 (run 25) | 0 (run 26) |
+| Router violations | 0 | 0 (run 27) | 0 (run 27) |
 | DRC deck, LVS | 0, clean | 0, clean (run 24) | 0, clean (run 26) |
 | Static IR drop | <= 3% | 1.53% (run 24) | 2.19% (run 26) |
 | Power, bench workload | -- | 186.8 mW (run 24) | 186.9 mW (run 26) |
@@ -120,7 +116,10 @@ detailed route 5,612 s at twelve threads with 29.3 GB at its peak (run
 25, five passes). The sign-off run has not been timed on this machine
 (2,506 s at eight jobs on the previous one, run 24). That is about 2.8
 hours for one revision from synthesis to its sign-off verdict without
-the ECO stage. The detailed routes cannot run side by side (about 30 GB
+the ECO stage. In run 27 the tree stage took 615 to 621 s, the global route stage
+951 s with its second hold repair, the detailed routes 5,914 s (A) and
+5,702 s (B) with 29 to 31 GB, and a sign-off run 4,187 s at three jobs
+beside a route. The detailed routes cannot run side by side (about 30 GB
 each), so one `make signoff` of both revisions without the ECO stage
 would take about 4.5 hours here (an estimate from stage times, not a
 timed run). The ECO stage's route took 28 to 32 GB and about 15 minutes
