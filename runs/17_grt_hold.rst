@@ -145,7 +145,11 @@ Each route went to fill and GDS without the ECO stage (``make REV=...
 NO_ECO=1 final feeds``) and through the whole sign-off run, without
 ``--record``, at three jobs beside the other revision's route or ECO
 (``signoff run signoff/REV.toml -j 3``). Revision B: SIGNOFF FAIL,
-4,187 s, 10.1 GB at its peak. Revision A: see the table's last line.
+4,187 s, 10.1 GB at its peak. Revision A's run was stopped by the memory
+watch (``oom_guard``, outside the repository) 41 minutes in, when B's ECO
+route left 322 MB free: its timing, clock, IR and gate-level checks had
+ended, and its routing, DRC, mutant, goal and record checks had not, so
+it gave no verdict.
 
 .. code-block:: text
 
@@ -159,7 +163,7 @@ NO_ECO=1 final feeds``) and through the whole sign-off run, without
    capacitance      met                         met                         met                         1 pin, 23.4 fF at FF
    port skew        112.0 ps at SS (1 reg.)     pass                        pass                        pass
    clock slew, TT   85.2 ps (2 pins)            pass, 43.1 ps               pass, 47.5 ps               pass
-   routing, DRC     pass                        pass                        pass                        pass
+   routing, DRC     pass                        pass                        pass                        not run
 
 (a) With ``--record``; run 27's sign-offs were run without it, so
 runs/signoff.csv still holds run 24 (A) and run 26 (B).
@@ -173,6 +177,15 @@ to ``config_wdata[19]_reg/D``); the late queue branch no longer shows.
 Revision A's only setup misses are the clock-gate enables of
 ``u_queue.gen_entry[3]`` from ``u_replicator.current[275]_reg``, the path
 group that issue 8 names; its hold is met at every corner.
+
+The project's floorplan check and scan shift simulation on each run-27
+final database without the ECO (``make REV=... NO_ECO=1
+check-floorplan-final scan-sim``) passed on both revisions: 16 chains of
+626 and 627 flops holding all 10,019 scan flops with no fault (so no
+chain ends on the reset synchronizer's first stage), and 827 shifts
+through every chain with no mismatch. Their bad cases, the Vt mix, the
+spare-cell listing, the hand-off views and the pin comparison were not
+run on run 27.
 
 6. Run 27: revision B's ECO, stopped
 ====================================

@@ -87,7 +87,7 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 27    B         detailed route      -5.9      -9.1       -4.7      --        0      40,803      make REV=vxr_b route
 27    A         detailed route      -13.4     -27.1      2.7       --        0      40,820      make REV=vxr_a route
 27    B         final, sign-off     -5.9      --         -4.7      --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
-27    A         final, sign-off     -13.4     --         met       --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
+27    A         sign-off, stopped   -13.4     --         met       --        --     --          make REV=vxr_a final NO_ECO=1, signoff run
 27    B         ECO, stopped        -5.9 (c)  --         -4.7 (c)  --        --     --          make REV=vxr_b eco
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
@@ -163,7 +163,9 @@ in the ECO stage (record 17), from run 25's placement databases. Both
 routes ended with no marker (A 5,914 s, 29.2 GB; B 5,702 s, 30.9 GB) and
 went through fill, GDS and the whole sign-off run without the ECO stage
 and without ``--record`` (``-j 3``); their final rows give sign-off's
-worst at SS (setup) and FF (hold). Revision B's ECO stopped on DRT-1231 in
+worst at SS (setup) and FF (hold). Revision A's sign-off was stopped by a
+memory watch beside B's ECO route before its routing, DRC and record
+checks, and gave no verdict. Revision B's ECO stopped on DRT-1231 in
 its route's third pass and was stopped by hand in its second attempt,
 before writing its database.
 

@@ -13,9 +13,13 @@ B with a strip removed along the north edge.
 
 ![Revision A, routed, filled (run 27 route, without the ECO stage)](runs/vxr_a_final.png)
 
-The block is **not signed off**. The sign-off command's last verdicts are
-SIGNOFF OPEN on revision A and SIGNOFF FAIL on revision B (run 27, both
-routes without the ECO stage, not recorded; the recorded rows in
+The block is **not signed off**. The sign-off command's last verdict on
+revision B is SIGNOFF FAIL (run 27, its route without the ECO stage, not
+recorded). Revision A's run-27 sign-off was stopped by the memory watch
+beside B's ECO route after its timing, clock and IR checks and before its
+routing, DRC, mutant and record checks, so it gave no verdict (its last
+verdict is SIGNOFF OPEN, run 24). The figures below come from the checks
+that ended (not recorded; the recorded rows in
 runs/signoff.csv are still those of run 24 for A and run 26 for B). Every
 check that fails has a row in `signoff/pending`:
 
@@ -47,21 +51,23 @@ route (hold at FF: B's routed hold went from -24.6 ps in run 26 to
 -4.7 ps, A's is met), and gave the ECO stage a split of clock leaves that
 read slow on the extracted wires. The floorplan check's miss of run 26
 (chain 5 ending on the reset synchronizer's first stage) is fixed in the
-tree stage of run 27; the project's own checks were not run on run 27.
+tree stage of run 27: the floorplan check and the scan shift simulation
+(827 shifts) passed on both revisions' run-27 databases without the ECO;
+the Vt mix, spare-cell, views and pin checks were not run on run 27.
 
 ## Status of sign-off
 
-Both revisions: run 27, the whole sign-off run without `--record` on each
+Both revisions: run 27, the sign-off run without `--record` on each
 route of run 27 without its ECO stage, from the flow at commit 534f61e
-(record runs/17_grt_hold.rst). The last runs with `--record`, whose
+(record runs/17_grt_hold.rst); revision A's run was stopped before its end. The last runs with `--record`, whose
 figures are in runs/signoff.csv, are run 24 (A) and run 26 (B).
 
 | Check class | A (run 27) | B (run 27) |
 |---|---|---|
-| lock, design, bench, coverage, mutants, gatesim | pass | pass |
+| lock, design, bench, coverage, mutants, gatesim | pass; mutants not run (stopped) | pass |
 | size, equiv, rtl, structure, crossings | pass | pass |
-| placement, macros, grid, power, ir, drc, lvs | pass | pass |
-| routing | pass, no marker | pass, no marker |
+| placement, macros, grid, power, ir, drc, lvs | pass; drc not run (stopped) | pass |
+| routing | not run (stopped); router 0 markers | pass, no marker |
 | slack | setup -13.4 ps at SS (3); shift met; hold met at SS, TT and FF | setup -5.9 ps at SS (2); shift met; hold +3.6 ps SS, +0.5 ps TT, -4.7 ps FF (4) |
 | electrical | 10 slew pins at SS, worst 0.365 ns; 1 pin at 23.4 fF | 16 slew pins at SS, worst 0.382 ns; capacitance met |
 | clocks | pass | pass (clock-pin slew 43.1 ps at TT) |
