@@ -169,6 +169,16 @@ $(eval $(call database_stage,5_2_route,flow/lib/detail_route.tcl,$(DRT_INPUTS),$
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
+# The ECO routes the whole block from its guides (ECO_ROUTE=full). Its
+# incremental route keeps the other wires, but it is no cheaper here: on
+# revision B's ECO of run 27 (97 nets) its first pass swept the whole block
+# in 19 minutes at 31 GB, and it stopped on DRT-1231 56 minutes in, as the
+# incremental routes of runs 12, 13 and 25 had; the route from the guides of
+# run 28 ended clean in 98 minutes (runs/README.rst, records 09 and 18).
+# ECO_ROUTE=incremental takes the other path. ECO_ROUTE is not part of the
+# stage's stamp: after changing it, remove build/REV/5_3_eco.hash.
+ECO_ROUTE    ?= full
+export ECO_ROUTE
 ECO_INPUTS   := $(BUILD_DIR)/5_2_route.odb $(COMMON_TCL) flow/lib/eco.tcl flow/lib/clock_eco.tcl flow/lib/stage.tcl \
                 flow/lib/post_cts.tcl constraints/flow.sdc
 

@@ -89,6 +89,9 @@ Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC
 27    B         final, sign-off     -5.9      --         -4.7      --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
 27    A         sign-off, stopped   -13.4     --         met       --        --     --          make REV=vxr_a final NO_ECO=1, signoff run
 27    B         ECO, stopped        -5.9 (c)  --         -4.7 (c)  --        --     --          make REV=vxr_b eco
+28    B         ECO, full route     18.9      0.0        0.7       --        0      40,806      ECO_ROUTE=full make REV=vxr_b eco
+28    B         final, sign-off     18.9      --         0.8       --        0      --          make REV=vxr_b final feeds, signoff run --record
+28    A         ECO, stopped        --        --         --        --        --     --          ECO_ROUTE=full make REV=vxr_a eco
 ====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -168,6 +171,12 @@ memory watch beside B's ECO route before its routing, DRC and record
 checks, and gave no verdict. Revision B's ECO stopped on DRT-1231 in
 its route's third pass and was stopped by hand in its second attempt,
 before writing its database.
+Run 28 took revision B's ECO on its route of run 27 with the route from
+the guides (``ECO_ROUTE=full``; 5,917 s, no marker), then fill, GDS and
+the whole sign-off run with ``--record`` (``-j 8``, 1,296 s, 10.1 GB):
+every check's items passed, and slack and electrical failed only on their
+pending rows of run 27, now removed (record 18). Revision A's ECO of run 28
+was stopped before its route, with no database written.
 
 2. Records
 ==========
@@ -191,6 +200,7 @@ The runs that decided something have a record of their own:
 - 15_port_reference.rst: the port budgets' reference register, and run 23.
 - 16_scan_order.rst: run 25 on a new machine, the scan chains stitched again by clock leaf (run 26), and revision A's ECO of run 25.
 - 17_grt_hold.rst: run 27, chain ends near the mean clock, hold repaired on the final global route, clock leaves split in the ECO.
+- 18_eco_route.rst: run 28, revision B's ECO routed from its guides to sign-off; a route of only the changed nets with every other wire held, tried on a scratch copy.
 
 3. Report excerpts
 ==================

@@ -18,16 +18,16 @@ vxr_a,wire_length_um,794193
 vxr_b,bench_copy_rate_pct,100
 vxr_b,bench_latency_cycles,12
 vxr_b,bench_lookup_rate_pct,100
-vxr_b,cell_area_um2,8331.8
+vxr_b,cell_area_um2,8378.22
 vxr_b,core_area_um2,73420.2
 vxr_b,die_area_um2,75835.8
 vxr_b,excepted_endpoints,4
 vxr_b,exceptions,5
-vxr_b,hold_slack_ns,-0.024635
+vxr_b,hold_slack_ns,0.00077
 vxr_b,max_delays_ns,1
 vxr_b,period_ns,1
-vxr_b,power_mw,186.933
-vxr_b,setup_slack_ns,-0.005844
+vxr_b,power_mw,186.985
+vxr_b,setup_slack_ns,0.018915
 vxr_b,synth_cells,33279
 vxr_b,timed_endpoints,57430
-vxr_b,wire_length_um,841469
+vxr_b,wire_length_um,841741

@@ -13,15 +13,16 @@ B with a strip removed along the north edge.
 
 ![Revision A, routed, filled (run 27 route, without the ECO stage)](runs/vxr_a_final.png)
 
-The block is **not signed off**. The sign-off command's last verdict on
-revision B is SIGNOFF FAIL (run 27, its route without the ECO stage, not
-recorded). Revision A's run-27 sign-off was stopped by the memory watch
-beside B's ECO route after its timing, clock and IR checks and before its
-routing, DRC, mutant and record checks, so it gave no verdict (its last
-verdict is SIGNOFF OPEN, run 24). The figures below come from the checks
-that ended (not recorded; the recorded rows in
-runs/signoff.csv are still those of run 24 for A and run 26 for B). Every
-check that fails has a row in `signoff/pending`:
+The block is **not signed off**. Revision B's routed database after its
+ECO (run 28, recorded) passes every check that sign-off makes; its verdict
+was SIGNOFF FAIL only because the pending rows `vxr_b:slack` and
+`vxr_b:electrical`, written for run 27, no longer had a failure under them.
+Those rows are now removed, and the run with `--record` that would give
+SIGNOFF PASS on B has not been made. Revision A's ECO of run 28 was stopped
+before its route, with no database written; A's last verdict is SIGNOFF OPEN
+(run 24), and its run-27 figures, without the ECO, are below. runs/signoff.csv
+holds run 24 (A) and run 28 (B). Every check that fails on A has a row in
+`signoff/pending`:
 
 - `vxr_a:slack`: setup -13.4 ps at SS on 3 endpoints (the clock-gate
   enables of `u_queue.gen_entry[3]`); hold is met at SS, TT and FF, and
@@ -57,21 +58,22 @@ the Vt mix, spare-cell, views and pin checks were not run on run 27.
 
 ## Status of sign-off
 
-Both revisions: run 27, the sign-off run without `--record` on each
-route of run 27 without its ECO stage, from the flow at commit 534f61e
-(record runs/17_grt_hold.rst); revision A's run was stopped before its end. The last runs with `--record`, whose
-figures are in runs/signoff.csv, are run 24 (A) and run 26 (B).
+Revision A: run 27, the sign-off run without `--record` on its route of run
+27 without the ECO stage, stopped before its end (record runs/17_grt_hold.rst).
+Revision B: run 28, `signoff run signoff/vxr_b.toml --record -j 8` on the
+ECO of run 28 (route from the guides, `ECO_ROUTE=full`) of the run-27 route,
+from the flow at commit c4c7104 (record runs/18_eco_route.rst).
 
-| Check class | A (run 27) | B (run 27) |
+| Check class | A (run 27) | B (run 28) |
 |---|---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass; mutants not run (stopped) | pass |
 | size, equiv, rtl, structure, crossings | pass | pass |
-| placement, macros, grid, power, ir, drc, lvs | pass; drc not run (stopped) | pass |
+| placement, macros, grid, power, ir, drc, lvs | pass; drc not run (stopped) | pass (IR 2.19%, 187.0 mW, estimates) |
 | routing | not run (stopped); router 0 markers | pass, no marker |
-| slack | setup -13.4 ps at SS (3); shift met; hold met at SS, TT and FF | setup -5.9 ps at SS (2); shift met; hold +3.6 ps SS, +0.5 ps TT, -4.7 ps FF (4) |
-| electrical | 10 slew pins at SS, worst 0.365 ns; 1 pin at 23.4 fF | 16 slew pins at SS, worst 0.382 ns; capacitance met |
-| clocks | pass | pass (clock-pin slew 43.1 ps at TT) |
-| record | not recorded (run 24 in runs/signoff.csv) | not recorded (run 26 in runs/signoff.csv) |
+| slack | setup -13.4 ps at SS (3); shift met; hold met at SS, TT and FF | setup +18.9 ps at SS; hold +1.9 ps SS, +2.7 ps TT, +0.8 ps FF; shift met; its items pass, the check failed on the stale pending row |
+| electrical | 10 slew pins at SS, worst 0.365 ns; 1 pin at 23.4 fF | slew and capacitance met; the check failed on the stale pending row |
+| clocks | pass | pass (clock-pin slew 43.7 ps) |
+| record | not recorded (run 24 in runs/signoff.csv) | recorded, run 28 |
 
 ## Targets and results
 
