@@ -169,22 +169,22 @@ $(eval $(call database_stage,5_2_route,flow/lib/detail_route.tcl,$(DRT_INPUTS),$
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# The ECO routes the whole block from its guides (ECO_ROUTE=full). Its
-# incremental route keeps the other wires, but it is no cheaper here: on
-# revision B's ECO of run 27 (97 nets) its first pass swept the whole block
-# in 19 minutes at 31 GB, and it stopped on DRT-1231 56 minutes in, as the
-# incremental routes of runs 12, 13 and 25 had; the route from the guides of
-# run 28 ended clean in 98 minutes (runs/README.rst, records 09 and 18).
-# ECO_ROUTE=incremental takes the other path. ECO_ROUTE is not part of the
-# stage's stamp: after changing it, remove build/REV/5_3_eco.hash.
-ECO_ROUTE    ?= full
+# The ECO routes its changed nets in a session of their own, with every
+# other wire held (ECO_ROUTE=held, flow/lib/held_route.tcl), and falls back
+# to a route of the whole block from its guides if that fails. The
+# router's incremental route on the database (ECO_ROUTE=incremental) swept
+# the whole block in its first pass and stopped on DRT-1231 (runs 12, 13,
+# 25 and 27), and the route from the guides (ECO_ROUTE=full) took about 100
+# minutes a revision (runs 28 and 29; runs/README.rst, records 09, 18 and
+# 20). ECO_ROUTE is part of the stage's stamp.
+ECO_ROUTE    ?= held
 export ECO_ROUTE
 ECO_INPUTS   := $(BUILD_DIR)/5_2_route.odb $(COMMON_TCL) flow/lib/eco.tcl flow/lib/clock_eco.tcl flow/lib/stage.tcl \
-                flow/lib/post_cts.tcl constraints/flow.sdc
+                flow/lib/post_cts.tcl flow/lib/held_wires.tcl flow/lib/held_route.tcl constraints/flow.sdc
 
 eco: $(BUILD_DIR)/5_3_eco.odb
 
-$(eval $(call database_stage,5_3_eco,flow/lib/eco.tcl,$(ECO_INPUTS),$$(ROUTE_THREADS)))
+$(eval $(call database_stage,5_3_eco,flow/lib/eco.tcl,$(ECO_INPUTS),$$(ROUTE_THREADS) $$(ECO_ROUTE)))
 
 # ----------------------------------------------------------------------------
 # Fill, final database, GDS and picture
@@ -237,20 +237,35 @@ signoff/$(REV).feeds.toml: $(BUILD_DIR)/6_final.odb scripts/feed_points.tcl flow
 # Sign-off of both revisions
 # ----------------------------------------------------------------------------
 # Revision B runs to its global route beside revision A's flow, and takes the
-# router once A's has ended, because two detailed routes need more memory than
-# the machine has. The two sign-off runs follow B's final database side by
-# side at seven jobs each: a sign-off run took up to 15.4 GB (revision A,
-# run 29) and a route up to 33 GB, so a sign-off run beside a route can
-# exhaust the machine's 47 GB, as a memory watch found in run 27. Both are then put
-# through the project's own checks: the four-state reset check, for each
-# revision the floorplan check, the scan shift simulation, the Vt mix, the
+# router once A's final database is written, because two detailed routes
+# need more memory than the machine has (about 30 GB each, record 07). Revision A's
+# own checks run beside B's route: each is a single session of a few GB.
+# B's ECO, which took up to 15.9 GB with its held route (run 32), runs
+# alone, since its fallback, a route of the whole block, takes 30 GB again. The two sign-off runs then
+# go side by side at seven jobs each, with B's own checks beside them: a
+# sign-off run took up to 15.4 GB (revision A, run 29), so a sign-off run
+# beside a route can exhaust the machine's 47 GB, as a memory watch found in
+# run 27. The own checks are the four-state reset check and, for each
+# revision, the floorplan check, the scan shift simulation, the Vt mix, the
 # spare-cell listing and the hand-off views with their read-back checks, the
-# routed tree's clock figures (a report), and
-# the pin comparison of B against A, each beside the bad case that it must
-# reject. A failing check does not stop the others; the target fails if any
-# failed. Note that make -n runs this recipe for real, since it calls make. The wall time and the largest process's peak
-# memory of each step go to $(SIGNOFF_OUT)/time_*.txt.
+# routed tree's clock figures (a report), and then the pin comparison of B
+# against A, each beside the bad case that it must reject. A failing check
+# does not stop the others; the target fails if any failed. Note that make -n
+# runs this recipe for real, since it calls make. The wall time and the
+# largest process's peak memory of each step go to $(SIGNOFF_OUT)/time_*.txt,
+# and the own checks' output to $(SIGNOFF_OUT)/checks_REV.log.
 TIMED = /usr/bin/time -f "%e s wall, %M kB peak" -o $(SIGNOFF_OUT)/time_$(1).txt
+
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	for check in check-floorplan-final scan-sim vt-mix spares-list views; do \
+	    $(MAKE) REV=$(REV) $$check || status=1; \
+	    $(MAKE) REV=$(REV) $$check-bad || status=1; \
+	done; \
+	$(MAKE) REV=$(REV) clock-figures || status=1; \
+	if [ $$status = 0 ]; then echo "own checks of $(REV): PASS"; else echo "own checks of $(REV): FAIL"; fi; \
+	exit $$status
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -259,22 +274,22 @@ signoff:
 	pre_b=$$!; \
 	$(call TIMED,vxr_a_final) $(MAKE) REV=vxr_a final feeds || status=1; \
 	wait $$pre_b || { status=1; tail -20 $(SIGNOFF_OUT)/make_vxr_b_global_route.log; }; \
+	$(call TIMED,vxr_a_checks) $(MAKE) REV=vxr_a own-checks > $(SIGNOFF_OUT)/checks_vxr_a.log 2>&1 & \
+	checks_a=$$!; \
+	$(call TIMED,vxr_b_route) $(MAKE) REV=vxr_b route || status=1; \
+	wait $$checks_a || status=1; \
 	$(call TIMED,vxr_b_final) $(MAKE) REV=vxr_b final feeds || status=1; \
 	$(call TIMED,vxr_a_signoff) signoff run signoff/vxr_a.toml --record -j 7 --out $(SIGNOFF_OUT)/vxr_a \
 	    > $(SIGNOFF_OUT)/signoff_vxr_a.log 2>&1 & \
 	signoff_a=$$!; \
+	$(call TIMED,vxr_b_checks) $(MAKE) REV=vxr_b own-checks > $(SIGNOFF_OUT)/checks_vxr_b.log 2>&1 & \
+	checks_b=$$!; \
 	$(call TIMED,vxr_b_signoff) signoff run signoff/vxr_b.toml --record -j 7 --out $(SIGNOFF_OUT)/vxr_b || status=1; \
 	wait $$signoff_a || status=1; \
-	cat $(SIGNOFF_OUT)/signoff_vxr_a.log; \
+	wait $$checks_b || status=1; \
+	cat $(SIGNOFF_OUT)/signoff_vxr_a.log $(SIGNOFF_OUT)/checks_vxr_a.log $(SIGNOFF_OUT)/checks_vxr_b.log; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) xcheck-bad || status=1; \
-	for revision in vxr_a vxr_b; do \
-	    for check in check-floorplan-final scan-sim vt-mix spares-list views; do \
-	        $(MAKE) REV=$$revision $$check || status=1; \
-	        $(MAKE) REV=$$revision $$check-bad || status=1; \
-	    done; \
-	    $(MAKE) REV=$$revision clock-figures || status=1; \
-	done; \
 	$(MAKE) pins || status=1; \
 	$(MAKE) pins-bad || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall"; \

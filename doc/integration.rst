@@ -23,6 +23,14 @@ run 29 unless a row says otherwise. The project's own checks (floorplan,
 scan shift, spare cells, Vt mix, views, pins and clock figures) were run
 on the same final databases in run 29.
 
+These notes describe release 1.0 (commit b3d37b2), whose databases are
+those of runs 28 and 29. After it, the ECO stage's route changed to a
+route of the changed nets with every other wire held, on the same routes
+of run 27 (runs 32 and 33, runs/20_held_eco_route.rst): the timing,
+electrical and clock figures of those databases differ from the tables
+below by a few picoseconds and are given in the README. No release has
+been made of them, and these notes are not yet updated to them.
+
 1. Outline and keep-out
 =======================
 

@@ -17,21 +17,21 @@ model.
 Every port is synchronous to ``clk``. The ports are listed in the
 following table.
 
-=============  ====  =====  ==================================================
-Port           Dir   Bits   Function
-=============  ====  =====  ==================================================
-``clk``        in    1      Core clock, and the shift clock in scan test
-``rst_n``      in    1      Asynchronous reset, active low
-``desc_valid`` in    1      Descriptor valid
-``desc_ready`` out   1      Descriptor ready, driven from a register
-``desc_data``  in    192    Descriptor (section 2)
-``hdr_valid``  out   1      Output word valid
-``hdr_ready``  in    1      Output word ready
-``hdr_data``   out   512    Output word (section 4)
-``scan_en``    in    1      Scan shift enable, 0 in functional operation
-``scan_in``    in    16     Scan chain inputs
-``scan_out``   out   16     Scan chain outputs, 0 while ``scan_en`` is 0
-=============  ====  =====  ==================================================
+==============  ====  =====  ==================================================
+Port            Dir   Bits   Function
+==============  ====  =====  ==================================================
+``clk``         in    1      Core clock, and the shift clock in scan test
+``rst_n``       in    1      Asynchronous reset, active low
+``desc_valid``  in    1      Descriptor valid
+``desc_ready``  out   1      Descriptor ready, driven from a register
+``desc_data``   in    192    Descriptor (section 2)
+``hdr_valid``   out   1      Output word valid
+``hdr_ready``   in    1      Output word ready
+``hdr_data``    out   512    Output word (section 4)
+``scan_en``     in    1      Scan shift enable, 0 in functional operation
+``scan_in``     in    16     Scan chain inputs
+``scan_out``    out   16     Scan chain outputs, 0 while ``scan_en`` is 0
+==============  ====  =====  ==================================================
 
 A transfer takes place at a rising edge of ``clk`` at which both valid
 and ready are 1. ``desc_valid`` and ``desc_data`` are held by the

@@ -18,88 +18,93 @@ The runs are listed in the following table. Area is the design area that
 ``report_design_area`` gives (cells and macros, no taps or fill), and the
 command is the make target that ran.
 
-====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
-Run   Rev.      Stage reached       WNS (ps)  TNS (ps)   Hold WNS  Overflow  DRC    Area (um2)  Command
-====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
-1     A         placement           17.7      0.0        9.5       --        --     39,745      make REV=vxr_a place
-1     B         placement           21.4      0.0        9.0       --        --     39,733      make REV=vxr_b place
-2     A, B      tree, stopped       --        --         --        --        --     --          make REV=... cts
-3     A         tree, stopped       8.3 (a)   0.0 (a)    -7.3 (a)  --        --     --          make REV=vxr_a cts
-3     B         tree, stopped       --        --         --        --        --     --          make REV=vxr_b cts
-4     A         tree                6.1       0.0        4.0       --        --     40,899      make REV=vxr_a cts
-4     B         tree                7.3       0.0        0.3       --        --     40,864      make REV=vxr_b cts
-5     A         global route, stop  -22.4 (a) -50.1 (a)  --        0 (b)     --     --          make REV=vxr_a global-route
-6     A, B      global route, stop  -44.7 (a) -900.1 (a) --        0 (b)     --     --          make REV=... global-route
-7     A         global route        -20.0     -101.0     -9.7      0         --     40,965      make REV=vxr_a global-route
-7     B         global route        -29.4     -55.3      -24.5     0         --     40,987      make REV=vxr_b global-route
-8     A         detailed route      --        --         --        --        --     --          make REV=vxr_a route
-9     A         detailed route      -59.5     -1,541.2   -7.5      --        3      40,965      make REV=vxr_a route
-9     B         detailed route      -93.3     -4,006.7   -29.1     --        3      40,987      make REV=vxr_b route
-10    A         ECO, stopped        -59.5     --         -7.5      --        --     --          make REV=vxr_a eco
-11    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        --     --          make REV=vxr_a eco
-12    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        849    --          make REV=vxr_a eco
-13    B         ECO, stopped        --        --         --        --        1,027  --          make REV=vxr_b eco
-14    A         ECO, stopped        0.1 (a)   0.0 (a)    10.0 (a)  --        --     --          ECO_ROUTE=full make REV=vxr_a eco
-15    B         final, no ECO       -1,422.5  --         -29.1     --        3      --          make REV=vxr_b final NO_ECO=1
-15    A         final, no ECO       -1,716.8  --         -19.1     --        3      --          make REV=vxr_a final NO_ECO=1
-16    A         ECO, full route     -33.9     -246.2     -5.8      --        3      41,027      ECO_ROUTE=full make REV=vxr_a eco
-17    A         final, sign-off     -33.9     --         -5.8      --        3      --          make REV=vxr_a final, signoff run
-18    A         placement           6.8       0.0        10.0      --        --     --          make REV=vxr_a place
-18    B         placement           16.1      0.0        9.5       --        --     --          make REV=vxr_b place
-18    A         tree                -26.8     -322.7     1.9       --        --     --          make REV=vxr_a cts
-18    B         tree                7.4       0.0        2.4       --        --     --          make REV=vxr_b cts
-18    A         global route        -101.4    -1,920.4   -5.1      0         --     41,189      make REV=vxr_a global-route
-18    B         global route        1.5       0.0        1.9       0         --     41,158      make REV=vxr_b global-route
-18    B         route, stopped      --        --         --        --        3,826  --          make REV=vxr_b route
-19    A         placement           19.7      --         10.0      --        --     --          make REV=vxr_a global-route
-19    B         placement           21.7      --         9.5       --        --     --          make REV=vxr_b global-route
-19    A         tree                14.4      0.0        4.5       --        --     --          make REV=vxr_a global-route
-19    B         tree                10.8      0.0        2.9       --        --     --          make REV=vxr_b global-route
-19    A         global route        38.1      0.0        -1.9      0         --     41,298      make REV=vxr_a global-route
-19    B         global route        28.4      0.0        -15.0     0         --     41,331      make REV=vxr_b global-route
-20    A         final, sign-off     13.0      --         -7.0      --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
-21    A         global route        -18.6     -18.6      11.8      0         --     41,652      make REV=vxr_a global-route
-21    B         global route        -14.7     -80.9      12.4      0         --     41,711      make REV=vxr_b global-route
-22    A         global route        16.0      0.0        6.5       0         --     41,655      make REV=vxr_a global-route
-22    B         global route        41.6      0.0        7.1       0         --     41,687      make REV=vxr_b global-route
-22    A         route, stopped      --        --         --        --        2,649  --          make REV=vxr_a route
-23    A         global route        18.9      0.0        -5.1      0         --     41,326      make REV=vxr_a global-route
-23    B         global route        15.7      0.0        -27.9     0         --     41,355      make REV=vxr_b global-route
-23    A         detailed route      8.8       0.0        -10.9     --        0      41,326      make REV=vxr_a route
-23    A         ECO, stopped        8.8 (c)   --         -10.9 (c) --        --     --          make REV=vxr_a eco
-24    A         final, sign-off     8.8       --         -11.0     --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
-25    A         tree                14.4      0.0        4.5       --        --     --          make REV=vxr_a cts
-25    B         tree                10.8      0.0        2.9       --        --     --          make REV=vxr_b cts
-25    A         global route        33.4      0.0        -5.1      0         --     41,326      make REV=vxr_a global-route
-25    B         global route        9.4       0.0        -7.1      0         --     41,362      make REV=vxr_b global-route
-25    A         detailed route      7.7       0.0        -12.2     --        0      41,326      make REV=vxr_a route
-25    A         ECO, stopped        7.7 (c)   --         -12.2 (c) --        --     --          make REV=vxr_a eco
-26    B         tree                9.4       0.0        -1.1      --        --     --          make REV=vxr_b cts
-26    B         global route        20.3      0.0        -14.9     0         --     40,760      make REV=vxr_b global-route
-26    A         tree                16.4      0.0        4.4       --        --     --          make REV=vxr_a cts
-26    A         global route        39.5      0.0        -1.8      0         --     40,765      make REV=vxr_a global-route
-26    B         detailed route      -5.8      -5.8       -24.6     --        0      40,760      make REV=vxr_b route
-26    B         final, sign-off     -5.8      --         -24.6     --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
-27    A         tree                16.4      0.0        4.4       --        --     --          make REV=vxr_a global-route
-27    B         tree                9.4       0.0        -1.1      --        --     --          make REV=vxr_b global-route
-27    A         global route        20.5      0.0        14.5      0         --     40,820      make REV=vxr_a global-route
-27    B         global route        36.1      0.0        14.9      0         --     40,803      make REV=vxr_b global-route
-27    B         detailed route      -5.9      -9.1       -4.7      --        0      40,803      make REV=vxr_b route
-27    A         detailed route      -13.4     -27.1      2.7       --        0      40,820      make REV=vxr_a route
-27    B         final, sign-off     -5.9      --         -4.7      --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
-27    A         sign-off, stopped   -13.4     --         met       --        --     --          make REV=vxr_a final NO_ECO=1, signoff run
-27    B         ECO, stopped        -5.9 (c)  --         -4.7 (c)  --        --     --          make REV=vxr_b eco
-28    B         ECO, full route     18.9      0.0        0.7       --        0      40,806      ECO_ROUTE=full make REV=vxr_b eco
-28    B         final, sign-off     18.9      --         0.8       --        0      --          make REV=vxr_b final feeds, signoff run --record
-28    A         ECO, stopped        --        --         --        --        --     --          ECO_ROUTE=full make REV=vxr_a eco
-29    A         ECO, full route     10.4      0.0        4.5       --        0      40,822      make REV=vxr_a eco
-29    A         final, sign-off     10.4      --         4.6       --        0      --          make REV=vxr_a final feeds, signoff run --record
-29    B         sign-off            18.9      --         0.8       --        0      --          signoff run --record (final of run 28)
-30    A         sign-off            10.4      --         4.6       --        0      --          make signoff
-30    B         sign-off            18.9      --         0.8       --        0      --          make signoff
-31    A         release sign-off    10.4      --         4.6       --        0      --          signoff run --release (b3d37b2)
-31    B         release sign-off    18.9      --         0.8       --        0      --          signoff run --release (b3d37b2)
-====  ========  ==================  ========  =========  ========  ========  =====  ==========  ===============================
+====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
+Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  DRC    Area (um2)  Command
+====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
+1     A         placement           17.7       0.0         9.5        --        --     39,745      make REV=vxr_a place
+1     B         placement           21.4       0.0         9.0        --        --     39,733      make REV=vxr_b place
+2     A, B      tree, stopped       --         --          --         --        --     --          make REV=... cts
+3     A         tree, stopped       8.3 (a)    0.0 (a)     -7.3 (a)   --        --     --          make REV=vxr_a cts
+3     B         tree, stopped       --         --          --         --        --     --          make REV=vxr_b cts
+4     A         tree                6.1        0.0         4.0        --        --     40,899      make REV=vxr_a cts
+4     B         tree                7.3        0.0         0.3        --        --     40,864      make REV=vxr_b cts
+5     A         global route, stop  -22.4 (a)  -50.1 (a)   --         0 (b)     --     --          make REV=vxr_a global-route
+6     A, B      global route, stop  -44.7 (a)  -900.1 (a)  --         0 (b)     --     --          make REV=... global-route
+7     A         global route        -20.0      -101.0      -9.7       0         --     40,965      make REV=vxr_a global-route
+7     B         global route        -29.4      -55.3       -24.5      0         --     40,987      make REV=vxr_b global-route
+8     A         detailed route      --         --          --         --        --     --          make REV=vxr_a route
+9     A         detailed route      -59.5      -1,541.2    -7.5       --        3      40,965      make REV=vxr_a route
+9     B         detailed route      -93.3      -4,006.7    -29.1      --        3      40,987      make REV=vxr_b route
+10    A         ECO, stopped        -59.5      --          -7.5       --        --     --          make REV=vxr_a eco
+11    A         ECO, stopped        0.1 (a)    0.0 (a)     10.0 (a)   --        --     --          make REV=vxr_a eco
+12    A         ECO, stopped        0.1 (a)    0.0 (a)     10.0 (a)   --        849    --          make REV=vxr_a eco
+13    B         ECO, stopped        --         --          --         --        1,027  --          make REV=vxr_b eco
+14    A         ECO, stopped        0.1 (a)    0.0 (a)     10.0 (a)   --        --     --          ECO_ROUTE=full make REV=vxr_a eco
+15    B         final, no ECO       -1,422.5   --          -29.1      --        3      --          make REV=vxr_b final NO_ECO=1
+15    A         final, no ECO       -1,716.8   --          -19.1      --        3      --          make REV=vxr_a final NO_ECO=1
+16    A         ECO, full route     -33.9      -246.2      -5.8       --        3      41,027      ECO_ROUTE=full make REV=vxr_a eco
+17    A         final, sign-off     -33.9      --          -5.8       --        3      --          make REV=vxr_a final, signoff run
+18    A         placement           6.8        0.0         10.0       --        --     --          make REV=vxr_a place
+18    B         placement           16.1       0.0         9.5        --        --     --          make REV=vxr_b place
+18    A         tree                -26.8      -322.7      1.9        --        --     --          make REV=vxr_a cts
+18    B         tree                7.4        0.0         2.4        --        --     --          make REV=vxr_b cts
+18    A         global route        -101.4     -1,920.4    -5.1       0         --     41,189      make REV=vxr_a global-route
+18    B         global route        1.5        0.0         1.9        0         --     41,158      make REV=vxr_b global-route
+18    B         route, stopped      --         --          --         --        3,826  --          make REV=vxr_b route
+19    A         placement           19.7       --          10.0       --        --     --          make REV=vxr_a global-route
+19    B         placement           21.7       --          9.5        --        --     --          make REV=vxr_b global-route
+19    A         tree                14.4       0.0         4.5        --        --     --          make REV=vxr_a global-route
+19    B         tree                10.8       0.0         2.9        --        --     --          make REV=vxr_b global-route
+19    A         global route        38.1       0.0         -1.9       0         --     41,298      make REV=vxr_a global-route
+19    B         global route        28.4       0.0         -15.0      0         --     41,331      make REV=vxr_b global-route
+20    A         final, sign-off     13.0       --          -7.0       --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
+21    A         global route        -18.6      -18.6       11.8       0         --     41,652      make REV=vxr_a global-route
+21    B         global route        -14.7      -80.9       12.4       0         --     41,711      make REV=vxr_b global-route
+22    A         global route        16.0       0.0         6.5        0         --     41,655      make REV=vxr_a global-route
+22    B         global route        41.6       0.0         7.1        0         --     41,687      make REV=vxr_b global-route
+22    A         route, stopped      --         --          --         --        2,649  --          make REV=vxr_a route
+23    A         global route        18.9       0.0         -5.1       0         --     41,326      make REV=vxr_a global-route
+23    B         global route        15.7       0.0         -27.9      0         --     41,355      make REV=vxr_b global-route
+23    A         detailed route      8.8        0.0         -10.9      --        0      41,326      make REV=vxr_a route
+23    A         ECO, stopped        8.8 (c)    --          -10.9 (c)  --        --     --          make REV=vxr_a eco
+24    A         final, sign-off     8.8        --          -11.0      --        0      --          make REV=vxr_a final NO_ECO=1, signoff run
+25    A         tree                14.4       0.0         4.5        --        --     --          make REV=vxr_a cts
+25    B         tree                10.8       0.0         2.9        --        --     --          make REV=vxr_b cts
+25    A         global route        33.4       0.0         -5.1       0         --     41,326      make REV=vxr_a global-route
+25    B         global route        9.4        0.0         -7.1       0         --     41,362      make REV=vxr_b global-route
+25    A         detailed route      7.7        0.0         -12.2      --        0      41,326      make REV=vxr_a route
+25    A         ECO, stopped        7.7 (c)    --          -12.2 (c)  --        --     --          make REV=vxr_a eco
+26    B         tree                9.4        0.0         -1.1       --        --     --          make REV=vxr_b cts
+26    B         global route        20.3       0.0         -14.9      0         --     40,760      make REV=vxr_b global-route
+26    A         tree                16.4       0.0         4.4        --        --     --          make REV=vxr_a cts
+26    A         global route        39.5       0.0         -1.8       0         --     40,765      make REV=vxr_a global-route
+26    B         detailed route      -5.8       -5.8        -24.6      --        0      40,760      make REV=vxr_b route
+26    B         final, sign-off     -5.8       --          -24.6      --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
+27    A         tree                16.4       0.0         4.4        --        --     --          make REV=vxr_a global-route
+27    B         tree                9.4        0.0         -1.1       --        --     --          make REV=vxr_b global-route
+27    A         global route        20.5       0.0         14.5       0         --     40,820      make REV=vxr_a global-route
+27    B         global route        36.1       0.0         14.9       0         --     40,803      make REV=vxr_b global-route
+27    B         detailed route      -5.9       -9.1        -4.7       --        0      40,803      make REV=vxr_b route
+27    A         detailed route      -13.4      -27.1       2.7        --        0      40,820      make REV=vxr_a route
+27    B         final, sign-off     -5.9       --          -4.7       --        0      --          make REV=vxr_b final NO_ECO=1, signoff run
+27    A         sign-off, stopped   -13.4      --          met        --        --     --          make REV=vxr_a final NO_ECO=1, signoff run
+27    B         ECO, stopped        -5.9 (c)   --          -4.7 (c)   --        --     --          make REV=vxr_b eco
+28    B         ECO, full route     18.9       0.0         0.7        --        0      40,806      ECO_ROUTE=full make REV=vxr_b eco
+28    B         final, sign-off     18.9       --          0.8        --        0      --          make REV=vxr_b final feeds, signoff run --record
+28    A         ECO, stopped        --         --          --         --        --     --          ECO_ROUTE=full make REV=vxr_a eco
+29    A         ECO, full route     10.4       0.0         4.5        --        0      40,822      make REV=vxr_a eco
+29    A         final, sign-off     10.4       --          4.6        --        0      --          make REV=vxr_a final feeds, signoff run --record
+29    B         sign-off            18.9       --          0.8        --        0      --          signoff run --record (final of run 28)
+30    A         sign-off            10.4       --          4.6        --        0      --          make signoff
+30    B         sign-off            18.9       --          0.8        --        0      --          make signoff
+31    A         release sign-off    10.4       --          4.6        --        0      --          signoff run --release (b3d37b2)
+31    B         release sign-off    18.9       --          0.8        --        0      --          signoff run --release (b3d37b2)
+32    B         ECO, stopped        -5.9 (c)   --          -4.7 (c)   --        --     --          make REV=vxr_b -o build/vxr_b/5_2_route.odb eco
+32    A         ECO, held route     9.9        0.0         4.5        --        0      40,822      make REV=vxr_a -o build/vxr_a/5_2_route.odb eco
+32    B         ECO, held route     16.0       0.0         3.2        --        0      40,806      make REV=vxr_b -o build/vxr_b/5_2_route.odb eco
+33    A         final, sign-off     9.9        --          4.5        --        0      --          make final feeds, signoff run --record
+33    B         final, sign-off     16.0       --          3.1        --        0      --          make final feeds, signoff run --record
+====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
 margin, before legalization. (b) The first route, before repair. (c) The
@@ -199,6 +204,19 @@ Run 31 is ``signoff run signoff/REV.toml --release -j 7`` on both
 revisions side by side at commit b3d37b2, release 1.0: SIGNOFF PASS on
 both, with the recorded figures compared equal (A 2,217 s, 14.8 GB; B
 1,760 s, 10.1 GB).
+Run 32 is the ECO stage with the held route (``ECO_ROUTE=held``, record
+20) on copies of both revisions' routes of run 27, with make held at the
+route (``-o build/REV/5_2_route.odb``), since this commit's change to
+``flow/lib/post_cts.tcl`` restamps every stage from global route on.
+Revision B's first try was stopped by an edit of the stage's scripts
+while it ran, after a held route of 64 passes that left four markers;
+its columns are the ECO's figures before its repair. Both revisions' ECO
+stages then ended with no marker in two rounds of the held route (A
+1,713 s, B 1,670 s), and ran a second time with equal figures. Run 33
+took both through fill, GDS and the whole sign-off run with ``--record``
+(``-j 7``, side by side): SIGNOFF PASS on both (A 2,376 s, 15.0 GB; B
+1,981 s, 10.1 GB); its columns are sign-off's worst at SS (setup) and FF
+(hold).
 
 2. Records
 ==========
@@ -224,6 +242,7 @@ The runs that decided something have a record of their own:
 - 17_grt_hold.rst: run 27, chain ends near the mean clock, hold repaired on the final global route, clock leaves split in the ECO.
 - 18_eco_route.rst: run 28, revision B's ECO routed from its guides to sign-off; a route of only the changed nets with every other wire held, tried on a scratch copy.
 - 19_closure.rst: runs 29 and 30, revision A's ECO routed from its guides, both revisions to SIGNOFF PASS, the own checks and the routed clock figures; a route of only the changed nets with every other wire re-encoded as fixed, tried on a scratch copy.
+- 20_held_eco_route.rst: runs 32 and 33, the ECO's changed nets routed with every other wire held, both revisions to SIGNOFF PASS.
 
 3. Report excerpts
 ==================

@@ -16,6 +16,7 @@ open_timed_database 5_1_global_route.odb
 # The layers come from set_routing_layers, M2 to M7. The router takes its
 # own thread count, pinned in make, and writes its markers after every pass.
 set_thread_count $::env(ROUTE_THREADS)
+file delete [report_file route_drc.rpt]
 detailed_route -output_drc [report_file route_drc.rpt] -drc_report_iter_step 1 -verbose 1
 set_thread_count $::env(THREADS)
 

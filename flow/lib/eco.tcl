@@ -14,6 +14,7 @@ source flow/lib/common.tcl
 source flow/lib/stage.tcl
 source flow/lib/post_cts.tcl
 source flow/lib/clock_eco.tcl
+source flow/lib/held_wires.tcl
 
 set start [clock seconds]
 
@@ -354,19 +355,35 @@ puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
 global_connect
 
-# The layers come from set_routing_layers, M2 to M7. The route keeps the
-# wires of untouched nets. It can stop with DRT-1231, a pin without an access
-# point, on a net that the ECO did not touch (revision A: run 12, 47 minutes
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+# ECO_ROUTE selects the route; the layers come from set_routing_layers, M2
+# to M7.
+#
+# held (the default): the changed nets are routed in a session of their own
+# (held_route.tcl), read from the DEF, with every other routed net held as
+# special wiring, which the router reads as fixed; their new wires are
+# copied back into this database. Any failure of that session, a marker
+# left by its route or a changed net left without a wire falls back to the
+# full route.
+#
+# incremental: the router on this database, keeping the wires of untouched
+# nets. Here it swept the whole block in its first pass (19 minutes, 31 GB,
+# revision B, run 27) and stopped with DRT-1231, a pin without an access
+# point, on nets that the ECO did not touch (revision A: run 12, 47 minutes
 # in; run 23 at u_queue.entry[3531]_reg/SE, with no changed cell within 2 um
-# of the pin). The error names the pin in the log only, so the route's log is
-# captured: the wires of the named pin's net are removed as well, and the
-# route runs again, up to four times. The sign-off tool's notes on closing
-# (signoff help closing, ASAP7 at 20,000 cells and more) report that this
-# routed an ECO of 40 hold buffers clean in 15 minutes where the first try
-# had stopped. If that does not converge, the stage removes every signal wire and
-# routes the whole block again from its guides, as the first route did.
-# ECO_ROUTE=full in the environment takes that path from the start; a failed
-# route writes nothing back to the database.
+# of the pin). The error names the pin in the log only, so the route's log
+# is captured: the wires of the named pin's net are removed as well, and the
+# route runs again, up to four times, as the sign-off tool's notes on
+# closing (ASAP7 at 20,000 cells and more) advise. If that does not
+# converge, the full route follows.
+#
+# full: every signal wire is removed and the whole block is routed again
+# from its guides, as the first route did (about 100 minutes a revision,
+# runs 28 and 29).
+#
+# A failed route writes nothing back to the database.
 proc destroy_signal_wires {block} {
     set count 0
     foreach net [$block getNets] {
@@ -378,6 +395,95 @@ proc destroy_signal_wires {block} {
         }
     }
     puts "ECO: wires of $count nets removed, to be routed again from their guides"
+}
+
+# The nets that the router's markers name, by their names in the database.
+proc marker_nets {block report} {
+    set input [open $report]
+    set text [read $input]
+    close $input
+    set nets {}
+    foreach {- sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
+        foreach source $sources {
+            if {![string match net:* $source]} continue
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
+            if {$net ne "NULL" && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+# The held route, in rounds; returns 1 when every changed net has its new
+# wire and the route left no marker, else 0. A held wire cannot move, so a
+# changed net that finds no clean way leaves a marker against it: revision
+# B's first held route of run 32 ended with four M2 shorts after 64 passes.
+# The wires of the routed nets that the markers name are then removed in
+# this database, and the next round routes them with the changed nets, as
+# the sign-off tool's notes on closing (ASAP7 at 20,000 cells and more)
+# advise for DRT-1231. In run 32 that took two rounds on each revision:
+# revision A's first round left one marker after 30 passes and its second
+# ended clean in its 20th; B's first left four (as a single round of 64
+# passes had, from its tenth pass on) and its second ended clean in its
+# eighth. A round stops after held_route_passes passes.
+# Each round's log is kept as held_route_N.log.
+set held_route_rounds 3
+set held_route_passes 30
+proc held_route {block drc_report} {
+    set held_dir [file join $::build_dir eco_held]
+    file delete -force $held_dir
+    file mkdir $held_dir
+    for {set round 1} {$round <= $::held_route_rounds} {incr round} {
+        file delete [file join $held_dir wires.txt]
+        set unrouted {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+            if {[llength [$net getGuides]]} {
+                lappend unrouted $net
+            }
+        }
+        write_def [file join $held_dir eco.def]
+        set guided [held_guides_write $unrouted [file join $held_dir guides.txt]]
+        set log [file join $held_dir held_route_$round.log]
+        puts "ECO: held route round $round, $guided nets, log $log"
+        file delete $drc_report
+        set round_start [clock seconds]
+        if {[catch {exec env HELD_DIR=$held_dir ROUTE_DRC=$drc_report ROUTE_END_ITER=$::held_route_passes \
+                        openroad -no_init -no_splash -exit flow/lib/held_route.tcl > $log 2>@1} message]} {
+            puts "ECO: held route session failed: $message"
+            return 0
+        }
+        set violations [count_router_violations $drc_report]
+        puts "ECO: held route round $round: $violations markers in [expr {[clock seconds] - $round_start}] s"
+        if {!$violations} {
+            set names [held_wires_read [file join $held_dir wires.txt]]
+            foreach net $unrouted {
+                if {[$net getWire] eq "NULL"} {
+                    puts "ECO: held route left [$net getName] without a wire"
+                    return 0
+                }
+            }
+            puts "ECO: held route wires of [llength $names] nets copied back"
+            return 1
+        }
+        set freed {}
+        foreach net [marker_nets $block $drc_report] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend freed [$net getName]
+        }
+        if {![llength $freed]} {
+            puts "ECO: the markers name no held net"
+            return 0
+        }
+        puts "ECO: wires of [llength $freed] held nets named by the markers removed: [join $freed {, }]"
+    }
+    return 0
 }
 
 # The nets of the pins that a DRT-1231 log names, as a list of dbNet.
@@ -404,45 +510,65 @@ proc pins_without_access {block log} {
     return $nets
 }
 
-set route_mode incremental
+set route_mode held
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
+    set route_mode $::env(ECO_ROUTE)
+}
+if {$route_mode ni {held incremental full}} {
+    error "ECO_ROUTE must be held, incremental or full, not '$route_mode'"
+}
+set drc_report [report_file eco_drc.rpt]
+file delete $drc_report
 set route_attempts 0
 set freed_nets {}
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
-    set route_mode full
-    destroy_signal_wires $block
-}
-set_thread_count $::env(ROUTE_THREADS)
-while 1 {
+set route_start [clock seconds]
+if {$route_mode eq "held"} {
     incr route_attempts
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$route_mode eq "full" || ![string match *DRT-1231* $message]} {
-        error $message
+    if {![held_route $block $drc_report]} {
+        puts "ECO: held route failed; full route from the guides"
+        set route_mode full
+        file delete $drc_report
     }
-    set nets [pins_without_access $block $route_log]
-    set fresh {}
-    foreach net $nets {
-        if {[$net getName] in $freed_nets} continue
-        lappend fresh $net
-    }
-    if {$route_attempts < 5 && [llength $fresh]} {
-        foreach net $fresh {
-            lappend freed_nets [$net getName]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        puts "ECO: incremental route stopped on DRT-1231 (attempt $route_attempts); wires of [join [lmap n $fresh {$n getName}] {, }] removed, route again"
-        continue
-    }
-    puts "ECO: incremental route stopped on DRT-1231 (attempt $route_attempts, no new pin named); full route from the guides"
-    set route_mode full
+}
+if {$route_mode eq "full"} {
     destroy_signal_wires $block
 }
-set_thread_count $::env(THREADS)
+if {$route_mode ne "held"} {
+    set_thread_count $::env(ROUTE_THREADS)
+    while 1 {
+        incr route_attempts
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        if {$route_mode eq "full" || ![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set nets [pins_without_access $block $route_log]
+        set fresh {}
+        foreach net $nets {
+            if {[$net getName] in $freed_nets} continue
+            lappend fresh $net
+        }
+        if {$route_attempts < 5 && [llength $fresh]} {
+            foreach net $fresh {
+                lappend freed_nets [$net getName]
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            puts "ECO: incremental route stopped on DRT-1231 (attempt $route_attempts); wires of [join [lmap n $fresh {$n getName}] {, }] removed, route again"
+            continue
+        }
+        puts "ECO: incremental route stopped on DRT-1231 (attempt $route_attempts, no new pin named); full route from the guides"
+        set route_mode full
+        destroy_signal_wires $block
+    }
+    set_thread_count $::env(THREADS)
+}
+set route_seconds [expr {[clock seconds] - $route_start}]
+puts "ECO: $route_mode route in $route_seconds s"
 
 save_database 5_3_eco.odb
 
@@ -454,11 +580,12 @@ extract_to $spef
 read_sdc_on_parasitics [list read_both_corners $spef]
 write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $touched] \
     "detailed route" $route_mode \
+    "route time (s)" $route_seconds \
     "route attempts" $route_attempts \
     "nets freed after DRT-1231" [llength $freed_nets] \
     "scan_out gates moved" [llength $gate_moves] \
     "clock nets split or moved" [llength $clock_nets] \
-    "router violations" [count_router_violations [report_file eco_drc.rpt]] \
+    "router violations" [count_router_violations $drc_report] \
     "before" $before "after" [dict merge [violation_counts] [dict create clock_slew [clock_slew_pins $block]]]]
 
 stage_time eco $start

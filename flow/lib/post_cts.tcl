@@ -56,9 +56,11 @@ proc read_sdc_on_parasitics {reload} {
     puts "Port budgets from [sta::get_full_name $reference], off the mean arrival by [join $offsets {, }]"
 }
 
+# The router's marker report, which the caller deletes before the route: a
+# report that is missing after it is an error, not a clean route.
 proc count_router_violations {report} {
     if {![file exists $report]} {
-        return 0
+        error "no router marker report $report"
     }
     set input [open $report]
     set count [regexp -all -line {^violation type:} [read $input]]

@@ -11,17 +11,20 @@ read every table. The block is flat in ASAP7 at 1.0 GHz with 18 SRAM
 macros, and is laid out twice from one netlist: revision A, and revision
 B with a strip removed along the north edge.
 
-![Revision A, routed, filled (run 29, after its ECO)](runs/vxr_a_final.png)
+![Revision A, routed, filled (run 32, after its ECO)](runs/vxr_a_final.png)
 
-Both revisions are **signed off**: `signoff run signoff/REV.toml --record`
-gave **SIGNOFF PASS** on revision A and on revision B (run 30, `make
-signoff` with every stage up to date, the two sign-off runs side by side at
-seven jobs each), and so did `--release` at release 1.0 (run 31), on their final databases after the ECO stage (A's ECO of
-run 29, B's of run 28). `signoff/pending` is removed, since no row is left.
-The project's own checks (floorplan, scan shift, Vt mix, spare cells,
-views, pins, each beside its bad case) pass on both final databases (run
-29). What is still open is listed under "Open"; the SRAM clock lead at FF
-on revision A is below the design plan's figure.
+Both revisions are **signed off**: `signoff run signoff/REV.toml --record
+-j 7` gave **SIGNOFF PASS** on revision A and on revision B (run 33, side
+by side) on their final databases after the ECO stage of this flow, whose
+changed nets are now routed with every other wire held (run 32, record
+runs/20_held_eco_route.rst). Release 1.0 (commit b3d37b2, runs 29 to 31)
+was signed off on the same routes with the ECO's earlier route of the
+whole block. `signoff/pending` is removed, since no row is left. The
+project's own checks (floorplan, scan shift, Vt mix, spare cells, views,
+pins, four-state reset, each beside its bad case) pass on both final
+databases of run 32. What is still open is listed under "Open": above
+all, `make signoff` has not been run and timed from a clean checkout, and
+the SRAM clock lead at FF on revision A is below the design plan's figure.
 
 ## Release 1.0
 
@@ -30,40 +33,41 @@ signoff/vxr_a.toml --release -j 7` and `signoff run signoff/vxr_b.toml
 --release -j 7` (run 31, side by side) gave **SIGNOFF PASS** on both
 revisions, with the release bars and the comparison of runs/signoff.csv
 (18 recorded figures each) passing: A in 2,217 s at 14.8 GB, B in
-1,760 s at 10.1 GB. The figures in this README are those of runs 29 to 31
-on the same final databases, which the flow of commit 534f61e built
-(its stage inputs unchanged up to b3d37b2). `make signoff` from a clean
-checkout was not run at that commit (about eight hours by its stage
-times, section "Turnaround"); run 30 ran it with every stage current.
+1,760 s at 10.1 GB. Its figures are those of runs 29 to 31 on its final
+databases, which the flow of commit 534f61e built (its stage inputs
+unchanged up to b3d37b2): setup +10.4 ps (A) and +18.9 ps (B) at SS, hold
+at FF +4.6 ps (A) and +0.8 ps (B) (runs/19_closure.rst). `make signoff`
+from a clean checkout was not run at that commit (about eight hours by its
+stage times); run 30 ran it with every stage current. The figures in the
+rest of this README are run 33's, after release 1.0; no release has been
+made of them.
 
 ## Status of sign-off
 
-Run 29 signed both revisions off with `signoff run signoff/REV.toml
---record -j 8` (B) and `-j 7` (A), on their final databases after the ECO
-stage: revision A's ECO of run 29 and revision B's of run 28, both on the
-routes of run 27 and with the ECO's route from the guides
-(`ECO_ROUTE=full`). Every item of every check passed on both; A's verdict
-was SIGNOFF FAIL only on its two pending rows of run 27, which no longer
-had a failure under them. With the rows removed, run 30 (`make signoff`,
-every stage up to date) gave SIGNOFF PASS on both, with the same figures.
-Records runs/18_eco_route.rst (B's ECO) and runs/19_closure.rst. The
-figures below are run 29's, equal to run 30's; runs/signoff.csv holds
-both revisions' figures. Every stage input of these databases (rtl/, constraints/,
-flow/lib/ and the stage scripts) is as committed at 534f61e and unchanged
-since; run 30 found every stage's stamp current and redid none.
+Run 33 signed both revisions off with `signoff run signoff/REV.toml
+--record -j 7`, side by side (A 2,376 s and 15.0 GB, B 1,981 s and
+10.1 GB), on their final databases after the ECO stage of run 32. The
+databases are revision A's and B's routes of run 27, which the flow of
+commit 534f61e made, and the ECO of this commit on them, run with make held
+at the route (`-o build/REV/5_2_route.odb`): this commit's fix to the
+router's marker count (`flow/lib/post_cts.tcl`) restamps every stage from
+global route on, without changing what the stages make. The ECO's
+repair is that of runs 28 and 29; only its route differs (record
+runs/20_held_eco_route.rst). runs/signoff.csv holds both revisions'
+figures of run 33.
 
-| Check class | A (runs 29, 30) | B (runs 29, 30) |
+| Check class | A (run 33) | B (run 33) |
 |---|---|---|
 | lock, size, structure, design, equiv, crossings, rtl | pass | pass |
 | bench, coverage, mutants, gatesim | pass (lines 99.8%, branches 99.4%, mutants 100%) | pass (same RTL and bench) |
 | placement, macros, grid, lvs, drc, routing | pass, no router or deck marker | pass, no router or deck marker |
 | parasitics, corners, sdc, constrained, exceptions | pass | pass |
-| slack | pass: setup +10.4 ps at SS; hold +4.2 ps SS, +6.6 ps TT, +4.6 ps FF; shift met | pass: setup +18.9 ps at SS; hold +1.9 ps SS, +2.7 ps TT, +0.8 ps FF; shift met |
-| electrical | pass: slew 0.302 ns worst at SS, capacitance 16.5 fF worst | pass: slew 0.303 ns, capacitance 18.4 fF |
-| clocks | pass: clock-pin slew 48.4 ps, port skew 35.4 ps | pass: 43.7 ps, 32.9 ps |
+| slack | pass: setup +9.9 ps at SS; hold +4.0 ps SS, +6.4 ps TT, +4.5 ps FF; shift met | pass: setup +16.0 ps at SS; hold +4.4 ps SS, +7.8 ps TT, +3.1 ps FF; shift met |
+| electrical | pass: slew 0.300 ns worst at SS, capacitance 17.1 fF worst | pass: slew 0.284 ns, capacitance 18.6 fF |
+| clocks | pass: clock-pin slew 47.9 ps, port skew 36.4 ps | pass: 43.0 ps, 33.3 ps |
 | ir, power | pass: 1.53%, 187.0 mW (estimates) | pass: 2.19%, 187.0 mW (estimates) |
 | goals (outline) | pass | pass |
-| verdict | run 29: FAIL on the two stale pending rows, now removed; run 30: **SIGNOFF PASS** | runs 29 and 30: **SIGNOFF PASS** |
+| verdict | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
 ## Targets and results
 
@@ -74,71 +78,76 @@ estimates. Flow figures (global route) are the flow's own estimate.
 
 | Target | Limit | A | B |
 |---|---|---|---|
-| Setup at SS, func, 1.0 GHz | >= 0 ps | +10.4 ps (run 29) | +18.9 ps (run 29) |
-| Hold, func, every corner | >= 0 ps | +4.2 ps SS, +6.6 ps TT, +4.6 ps FF (run 29) | +1.9 ps SS, +2.7 ps TT, +0.8 ps FF (run 29) |
-| Shift at 100 MHz, SS | >= 0 ps | +726.6 ps; `scan_en` to `scan_out` +1.50 ns (run 29) | +800.6 ps; +1.50 ns (run 29) |
-| Slew at SS | 0.32 ns | no pin over, worst 0.302 ns (run 29) | no pin over, worst 0.303 ns (run 29) |
-| Capacitance | 23.04 fF | no pin over, worst 16.46 fF (run 29) | no pin over, worst 18.41 fF (run 29) |
-| Clock-pin slew at TT | 60 ps | 48.4 ps (run 29) | 43.7 ps (run 29) |
-| Port-register skew | 50 ps of the mean | 35.4 ps (run 29) | 32.9 ps (run 29) |
+| Setup at SS, func, 1.0 GHz | >= 0 ps | +9.9 ps (run 33) | +16.0 ps (run 33) |
+| Hold, func, every corner | >= 0 ps | +4.0 ps SS, +6.4 ps TT, +4.5 ps FF (run 33) | +4.4 ps SS, +7.8 ps TT, +3.1 ps FF (run 33) |
+| Shift at 100 MHz, SS | >= 0 ps | +726.7 ps; `scan_en` to `scan_out` +1.50 ns (run 33) | +800.9 ps; +1.50 ns (run 33) |
+| Slew at SS | 0.32 ns | no pin over, worst 0.300 ns (run 33) | no pin over, worst 0.284 ns (run 33) |
+| Capacitance | 23.04 fF | no pin over, worst 17.08 fF (run 33) | no pin over, worst 18.64 fF (run 33) |
+| Clock-pin slew at TT | 60 ps | 47.9 ps (run 33) | 43.0 ps (run 33) |
+| Port-register skew | 50 ps of the mean | 36.4 ps (run 33) | 33.3 ps (run 33) |
 | Setup at global route, SS | >= 0 ps | +20.5 ps (run 27) | +36.1 ps (run 27) |
 | Hold at global route, FF | >= 0 ps | +14.5 ps (run 27) | +14.9 ps (run 27) |
 | Global route overflow | 0 | 0 (run 27) | 0 (run 27) |
-| SRAM clock lead at FF, routed | >= 50 ps (plan) | 43.2 ps, missed (run 29, `make clock-figures`) | 51.3 ps (run 29) |
-| Router violations | 0 | 0 (run 29, ECO route) | 0 (run 28, ECO route) |
-| DRC deck, LVS | 0, clean | 0, clean (run 29) | 0, clean (run 29) |
-| Static IR drop | <= 3% | 1.53% (run 29) | 2.19% (run 29) |
-| Power, bench workload | -- | 187.0 mW (run 29) | 187.0 mW (run 29) |
-| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 29) | 75,835.8 um2 (run 29) |
-| Latency, descriptor to first header | <= 14 cycles | 12 (run 29, bench) | 12 (run 29, bench) |
-| Lookup rate, copy rate | 100% | 100%, 100% (run 29) | 100%, 100% (run 29) |
-| Line and branch coverage | >= 90% | 99.8%, 99.4% (run 29) | 99.8%, 99.4% (run 29) |
-| Mutants caught | 85%, 70% control | 100%, 100% (run 29) | 100%, 100% (run 29) |
-| SLVT share of cells | <= 28% | 1.72% (run 29, `make vt-mix`) | 1.60% (run 29, `make vt-mix`) |
-| Spare cells | about 1% | 544 gates, 1.12% (run 29) | 516 gates, 1.06% (run 29) |
+| SRAM clock lead at FF, routed | >= 50 ps (plan) | 42.6 ps, missed (run 32, `make clock-figures`) | 52.0 ps (run 32) |
+| Router violations | 0 | 0 (run 32, ECO's held route) | 0 (run 32, ECO's held route) |
+| DRC deck, LVS | 0, clean | 0, clean (run 33) | 0, clean (run 33) |
+| Static IR drop | <= 3% | 1.53% (run 33) | 2.19% (run 33) |
+| Power, bench workload | -- | 187.0 mW (run 33) | 187.0 mW (run 33) |
+| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 33) | 75,835.8 um2 (run 33) |
+| Latency, descriptor to first header | <= 14 cycles | 12 (run 33, bench) | 12 (run 33, bench) |
+| Lookup rate, copy rate | 100% | 100%, 100% (run 33) | 100%, 100% (run 33) |
+| Line and branch coverage | >= 90% | 99.8%, 99.4% (run 33) | 99.8%, 99.4% (run 33) |
+| Mutants caught | 85%, 70% control | 100%, 100% (run 33) | 100%, 100% (run 33) |
+| SLVT share of cells | <= 28% | 1.72% (run 32, `make vt-mix`) | 1.60% (run 32, `make vt-mix`) |
+| Spare cells | about 1% | 544 gates, 1.12% (run 32) | 516 gates, 1.06% (run 32) |
+| `make signoff` from a clean checkout | 6 hours | not run; about 5.5 hours estimated (section "Turnaround") | (one run for both) |
 
 The SRAM clock lead at FF is the design plan's figure, which sign-off does
-not judge. On revision A's routed tree it is 43.2 ps, below the plan's
-50 ps; on B 51.3 ps. The tree stage's estimate before routing read it
-lower on both (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run 27).
+not judge. On revision A's routed tree it is 42.6 ps, below the plan's
+50 ps; on B 52.0 ps (run 32; 43.2 and 51.3 ps after the ECO's route of the
+whole block in runs 28 and 29). The tree stage's estimate before routing
+read it lower on both (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run
+27).
 
 ## Open
 
-- The SRAM clock lead at FF on revision A (43.2 ps against the plan's
+- `make signoff` from a clean checkout has not been run or timed. With the
+  held route in the ECO stage it should take about 5.5 hours (section
+  "Turnaround"), an estimate from stage times.
+- The SRAM clock lead at FF on revision A (42.6 ps against the plan's
   50 ps), and the balance of the gated branches against it.
-- Hold margin at FF is small: +0.8 ps on revision B, +4.6 ps on A.
-- Turnaround: `make signoff` from a clean checkout has not been timed, and
-  by its stage times it takes about nine hours (section "Turnaround"),
-  against a goal of six. The ECO stage routes the whole block again from
-  its guides (about 100 minutes each revision). Two ways of routing only
-  the ECO's changed nets were tried on scratch copies and neither is in
-  the flow (runs/18_eco_route.rst, runs/19_closure.rst).
+- Hold margin at FF is small on both revisions: +4.5 ps on A, +3.1 ps on B.
 - The calibration of the global-route parasitic estimate against the
   extracted wires.
-- `count_router_violations` (flow/lib/post_cts.tcl) counts a missing
-  marker report as no violation. The routes of runs 27 to 29 wrote their
-  reports; the fix restamps every route stage and is not made yet.
-- Per-revision clock and ECO files (both revisions share flow/lib/).
+- Per-revision clock and ECO files: the revisions share every tree and ECO
+  setting, so each revision has only its floorplan file (flow/vxr_a/,
+  flow/vxr_b/); a per-revision clock or ECO file would hold nothing of its
+  own.
+- The held route has been run on two ECOs only (run 32). A larger ECO may
+  use all three rounds and then fall back to the route of the whole block
+  (about 100 minutes and 30 GB a revision).
 
 ## Turnaround
 
 `make signoff` has not been timed from a clean checkout. Stage times on
-this machine, at six threads a stage and twelve for the router: floorplan
-23 s, global placement 42 s, placement 377 s (run 25), tree 615 to 621 s,
-global route 951 s with its second hold repair, detailed route 5,914 s (A)
-and 5,702 s (B) at 29 to 31 GB (run 27), the ECO stage with its route from
-the guides 6,386 s (A, run 29, 32.9 GB) and 5,917 s (B, run 28), fill and
-GDS about 100 s. Run 30 (`make signoff` with every stage up to date) ran
-the two sign-off runs side by side at seven jobs each: 1,938 s and 14.6 GB
-(A), 1,539 s and 10.1 GB (B). The four routes cannot overlap (about 30 GB
-each), so from a clean checkout `make signoff` would take about eight
-hours: 6.6 hours of routes one after the other, the first revision's
-stages before routing (about 0.6 hours), and the sign-off runs at the end
-(about 0.5 hours). That is an estimate from stage times, not a timed run,
-and it misses the goal of six hours. The ECO stage's route of the whole
-block is the part to cut: a route of only the changed nets took 7.6
-minutes on a scratch copy (runs/18_eco_route.rst) but cannot yet write its
-result back.
+this machine, at six threads a stage and twelve for the router: synthesis
+25 s, floorplan 23 s, global placement 42 s, placement 377 s, tree 615 to
+621 s, global route 951 s (run 25 to 27), detailed route 5,908 s (A) and
+5,697 s (B) at 29 to 31 GB (run 27), the ECO stage with the held route
+1,713 s (A) and 1,670 s (B) at 15.9 GB and 14.7 GB (run 32, each alone;
+the route of the whole block took 6,386 s and 5,917 s in runs 29 and 28),
+fill, GDS and feed points about 80 s, and the two sign-off runs side by
+side at seven jobs 2,376 s (A, 15.0 GB) and 1,981 s (B, 10.1 GB, run 33).
+
+`make signoff` runs revision B's stages up to global route beside revision
+A's flow, revision A's own checks beside B's route, B's ECO alone (its
+fallback would need 30 GB again), and the two sign-off runs side by side
+with B's own checks beside them. The two detailed routes cannot overlap
+(about 30 GB each, record runs/07_route_memory.rst). Added up, revision
+A's flow to its final database (about 2.7 hours), B's route, ECO and final
+stages (about 2.1 hours) and the sign-off runs (about 0.7 hours) come to
+about 5.5 hours, against the goal of six. That is an estimate from stage
+times, not a timed run. The two detailed routes are now most of it.
 
 ## RTL freeze
 
@@ -166,7 +175,7 @@ a bad case that it must reject). Other targets:
 | `make signoff` | Both revisions to GDS, the sign-off command on each, and the project's own checks |
 | `make synth` | `build/vxr_a/1_synth.v` |
 | `make place REV=vxr_a` | Placed database and timing reports of a revision |
-| `make route REV=...`, `make eco REV=...` | Detailed route, and the ECO repair with its route |
+| `make route REV=...`, `make eco REV=...` | Detailed route, and the ECO repair with the held route of its changed nets (`ECO_ROUTE=held`; `full` routes the whole block) |
 | `make final REV=...` | Fill, final database, GDS and picture; `NO_ECO=1` starts from the route |
 | `make ir REV=vxr_b` | Floorplan IR estimate |
 | `make check-floorplan-final REV=...` | Floorplan, keep-out, pins, SLVT share and scan check of the final database |
@@ -179,8 +188,9 @@ a bad case that it must reject). Other targets:
 | `make clock-figures REV=...` | Register clock arrival and SRAM lead of the routed tree (a report, after `make views`) |
 
 Each own check has a `-bad` target that runs it on a damaged copy, which
-it must reject. The routers of both revisions do not fit in 47 GB side by
-side, so `make signoff` lays the revisions out one after the other.
+it must reject; `make own-checks REV=...` runs them all for one revision.
+The routers of both revisions do not fit in 47 GB side by side, so `make
+signoff` routes the revisions one after the other.
 
 ## Tools
 
