@@ -171,3 +171,27 @@ route.
 - ``make signoff`` runs revision A's own checks beside revision B's route,
   B's ECO alone, and B's own checks beside the two sign-off runs (target
   ``own-checks``).
+
+6. Run 34: a clean checkout to global route
+===========================================
+
+A clone of commit c70e3f8 with an empty build folder, ``make REV=vxr_a
+global-route`` and ``make REV=vxr_b global-route`` side by side at six
+threads each: 2,401 s (A) and 2,392 s (B), 2.7 GB peak each. Side by side
+the tree took 776 s and 771 s and the global route 1,184 s and 1,174 s,
+against 615 to 621 s and 951 s for a revision alone.
+
+Revision A's netlist and every database up to its global route came out
+byte for byte equal to those that its signed-off final database was built
+from (runs 27, 29 and 32), so the flow repeats on A at the pinned thread
+counts.
+
+Revision B's netlist, floorplan and global placement are equal too, but
+its placement and everything after it differ: setup at global route
++42.7 ps at SS (run 27: +36.1 ps), hold +17.8 ps at SS and +15.0 ps at FF
+(run 27: +20.3 ps and +14.9 ps), no overflow. The files in revision B's
+build folder carry times that do not follow the stage order (its placement
+and tree databases are younger than its routed ones), so they were not all
+written by one make run of the current inputs; the cause of the
+difference is not established. A clean ``make signoff`` therefore builds a
+revision B that has not been signed off yet.

@@ -104,6 +104,8 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 32    B         ECO, held route     16.0       0.0         3.2        --        0      40,806      make REV=vxr_b -o build/vxr_b/5_2_route.odb eco
 33    A         final, sign-off     9.9        --          4.5        --        0      --          make final feeds, signoff run --record
 33    B         final, sign-off     16.0       --          3.1        --        0      --          make final feeds, signoff run --record
+34    A         global route        20.5       0.0         14.5       0         --     40,820      make REV=vxr_a global-route (clean checkout)
+34    B         global route        42.7       0.0         15.0       0         --     40,812      make REV=vxr_b global-route (clean checkout)
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -217,6 +219,10 @@ took both through fill, GDS and the whole sign-off run with ``--record``
 (``-j 7``, side by side): SIGNOFF PASS on both (A 2,376 s, 15.0 GB; B
 1,981 s, 10.1 GB); its columns are sign-off's worst at SS (setup) and FF
 (hold).
+Run 34 ran both revisions from a clean checkout of commit c70e3f8 to
+global route, side by side (A 2,401 s, B 2,392 s; record 20, section 6).
+Revision A's databases came out equal byte for byte to those of runs 25 and
+27; revision B's differ from placement on.
 
 2. Records
 ==========
@@ -242,7 +248,7 @@ The runs that decided something have a record of their own:
 - 17_grt_hold.rst: run 27, chain ends near the mean clock, hold repaired on the final global route, clock leaves split in the ECO.
 - 18_eco_route.rst: run 28, revision B's ECO routed from its guides to sign-off; a route of only the changed nets with every other wire held, tried on a scratch copy.
 - 19_closure.rst: runs 29 and 30, revision A's ECO routed from its guides, both revisions to SIGNOFF PASS, the own checks and the routed clock figures; a route of only the changed nets with every other wire re-encoded as fixed, tried on a scratch copy.
-- 20_held_eco_route.rst: runs 32 and 33, the ECO's changed nets routed with every other wire held, both revisions to SIGNOFF PASS.
+- 20_held_eco_route.rst: runs 32 to 34, the ECO's changed nets routed with every other wire held, both revisions to SIGNOFF PASS, and a clean checkout to global route.
 
 3. Report excerpts
 ==================

@@ -100,7 +100,7 @@ estimates. Flow figures (global route) are the flow's own estimate.
 | Mutants caught | 85%, 70% control | 100%, 100% (run 33) | 100%, 100% (run 33) |
 | SLVT share of cells | <= 28% | 1.72% (run 32, `make vt-mix`) | 1.60% (run 32, `make vt-mix`) |
 | Spare cells | about 1% | 544 gates, 1.12% (run 32) | 516 gates, 1.06% (run 32) |
-| `make signoff` from a clean checkout | 6 hours | not run; about 5.5 hours estimated (section "Turnaround") | (one run for both) |
+| `make signoff` from a clean checkout | 6 hours | not run; about 5.6 hours estimated (section "Turnaround") | (one run for both) |
 
 The SRAM clock lead at FF is the design plan's figure, which sign-off does
 not judge. On revision A's routed tree it is 42.6 ps, below the plan's
@@ -112,8 +112,10 @@ read it lower on both (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run
 ## Open
 
 - `make signoff` from a clean checkout has not been run or timed. With the
-  held route in the ECO stage it should take about 5.5 hours (section
-  "Turnaround"), an estimate from stage times.
+  held route in the ECO stage it should take about 5.6 hours (section
+  "Turnaround"), an estimate from stage times. Revision B's databases from
+  a clean checkout differ from the signed-off ones from placement on (run
+  34), so that run has to sign B off anew.
 - The SRAM clock lead at FF on revision A (42.6 ps against the plan's
   50 ps), and the balance of the gated branches against it.
 - Hold margin at FF is small on both revisions: +4.5 ps on A, +3.1 ps on B.
@@ -143,11 +145,21 @@ side at seven jobs 2,376 s (A, 15.0 GB) and 1,981 s (B, 10.1 GB, run 33).
 A's flow, revision A's own checks beside B's route, B's ECO alone (its
 fallback would need 30 GB again), and the two sign-off runs side by side
 with B's own checks beside them. The two detailed routes cannot overlap
-(about 30 GB each, record runs/07_route_memory.rst). Added up, revision
-A's flow to its final database (about 2.7 hours), B's route, ECO and final
-stages (about 2.1 hours) and the sign-off runs (about 0.7 hours) come to
-about 5.5 hours, against the goal of six. That is an estimate from stage
-times, not a timed run. The two detailed routes are now most of it.
+(about 30 GB each, record runs/07_route_memory.rst). From a clean
+checkout, both revisions reached global route side by side in 2,401 s
+(run 34, record runs/20_held_eco_route.rst, section 6). Added up with
+that, revision A's flow to its final database (about 2.8 hours), B's
+route, ECO and final stages (about 2.1 hours) and the sign-off runs
+(about 0.7 hours) come to about 5.6 hours, against the goal of six. That
+is an estimate from stage times, not a timed run of `make signoff`. The two
+detailed routes are now most of it.
+
+Run 34 also showed that the flow repeats on revision A: from a clean
+checkout, its netlist and every database up to global route came out
+byte for byte equal to those that its signed-off database was built from.
+Revision B's differ from placement on (setup at global route +42.7 ps
+against +36.1 ps), for a cause not established, so a clean `make signoff`
+builds a revision B that has not been signed off yet.
 
 ## RTL freeze
 
