@@ -192,6 +192,12 @@ its placement and everything after it differ: setup at global route
 (run 27: +20.3 ps and +14.9 ps), no overflow. The files in revision B's
 build folder carry times that do not follow the stage order (its placement
 and tree databases are younger than its routed ones), so they were not all
-written by one make run of the current inputs; the cause of the
-difference is not established. A clean ``make signoff`` therefore builds a
+written by one make run of the current inputs. A listing of every
+instance (master, place, orientation, status) and net shows the two
+placements equal, though the files differ; after the tree, four flops
+differ in orientation only (for example
+``u_egress.gen_skid[0].skid_data[340]_reg``, R180 in the clean run, MX in
+the build folder); after global route, with its repair, 3,060 of the
+108,500 lines (instances and nets) of the clean run's listing differ. The cause
+of the difference is not established. A clean ``make signoff`` therefore builds a
 revision B that has not been signed off yet.

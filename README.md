@@ -35,7 +35,9 @@ revisions, with the release bars and the comparison of runs/signoff.csv
 (18 recorded figures each) passing: A in 2,217 s at 14.8 GB, B in
 1,760 s at 10.1 GB. Its figures are those of runs 29 to 31 on its final
 databases, which the flow of commit 534f61e built (its stage inputs
-unchanged up to b3d37b2): setup +10.4 ps (A) and +18.9 ps (B) at SS, hold
+unchanged up to b3d37b2; for revision B this rests on the stages' stamps
+only, since run 34 did not repeat B's placement from a clean checkout,
+section "Turnaround"): setup +10.4 ps (A) and +18.9 ps (B) at SS, hold
 at FF +4.6 ps (A) and +0.8 ps (B) (runs/19_closure.rst). `make signoff`
 from a clean checkout was not run at that commit (about eight hours by its
 stage times); run 30 ran it with every stage current. The figures in the
@@ -48,7 +50,9 @@ Run 33 signed both revisions off with `signoff run signoff/REV.toml
 --record -j 7`, side by side (A 2,376 s and 15.0 GB, B 1,981 s and
 10.1 GB), on their final databases after the ECO stage of run 32. The
 databases are revision A's and B's routes of run 27, which the flow of
-commit 534f61e made, and the ECO of this commit on them, run with make held
+commit 534f61e made (for B by the stamps only: run 34 repeated A's
+databases from a clean checkout byte for byte, but not B's), and the ECO
+of this commit on them, run with make held
 at the route (`-o build/REV/5_2_route.odb`): this commit's fix to the
 router's marker count (`flow/lib/post_cts.tcl`) restamps every stage from
 global route on, without changing what the stages make. The ECO's
