@@ -183,8 +183,12 @@ against 615 to 621 s and 951 s for a revision alone.
 
 Revision A's netlist and every database up to its global route came out
 byte for byte equal to those that its signed-off final database was built
-from (runs 27, 29 and 32), so the flow repeats on A at the pinned thread
-counts.
+from (runs 27, 29 and 32). Its detailed route followed at twelve threads
+(5,344 s for the stage, 30.7 GB peak, the same 21,105, 4,166 and 3,188
+markers after the first three passes as run 27, none at the end), and its
+routed database came out byte for byte equal to run 27's as well. So the
+flow repeats on A at the pinned thread counts; the ECO, fill and sign-off
+of that route are runs 32 and 33.
 
 Revision B's netlist, floorplan and global placement are equal too, but
 its placement and everything after it differ: setup at global route

@@ -159,8 +159,9 @@ is an estimate from stage times, not a timed run of `make signoff`. The two
 detailed routes are now most of it.
 
 Run 34 also showed that the flow repeats on revision A: from a clean
-checkout, its netlist and every database up to global route came out
-byte for byte equal to those that its signed-off database was built from.
+checkout, its netlist and every database up to its detailed route (5,344 s,
+30.7 GB) came out byte for byte equal to those that its signed-off
+database was built from.
 Revision B's differ from placement on (setup at global route +42.7 ps
 against +36.1 ps), for a cause not established, so a clean `make signoff`
 builds a revision B that has not been signed off yet.
