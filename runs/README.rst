@@ -106,6 +106,15 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 33    B         final, sign-off     16.0       --          3.1        --        0      --          make final feeds, signoff run --record
 34    A         global route        20.5       0.0         14.5       0         --     40,820      make REV=vxr_a global-route (clean checkout)
 34    B         global route        42.7       0.0         15.0       0         --     40,812      make REV=vxr_b global-route (clean checkout)
+35    A         global route        20.5       0.0         14.5       0         --     40,820      make signoff (clean checkout)
+35    B         global route        30.6       0.0         15.0       0         --     40,793      make signoff (clean checkout)
+35    A         detailed route      -13.6      -26.0       2.3        --        0      40,820      make signoff (clean checkout)
+35    A         ECO, held route     5.5        0.0         4.6        --        0      40,822      make signoff (clean checkout)
+35    B         detailed route      -10.7      -10.7       -5.7       --        0      40,793      make signoff (clean checkout)
+35    B         ECO, held route     5.0        0.0         2.7        --        0      40,796      make signoff (clean checkout)
+35    A         final, sign-off     5.5        --          4.6        --        0      --          make signoff (clean checkout)
+35    B         final, sign-off     5.0        --          2.7        --        0      --          make signoff (clean checkout)
+36    A, B      lock check          --         --          --         --        --     --          signoff run --only lock
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -224,6 +233,13 @@ global route, side by side (A 2,401 s, B 2,392 s; record 20, section 6).
 Revision A's databases, and its detailed route after them (5,344 s,
 30.7 GB), came out equal byte for byte to those of runs 25 and 27;
 revision B's differ from placement on.
+Run 35 is ``make signoff`` from a clean checkout of commit 4325ad2, timed
+(record 21): 15,967 s wall, 31.0 GB peak, SIGNOFF PASS on both revisions
+(A 1,923 s, B 1,483 s, side by side) and the own checks passing. Its
+final rows give sign-off's worst at SS (setup) and FF (hold). Its
+layouts differ from those of run 33 from the mirroring step after the
+tree on (one flop on revision A). Run 36 is the lock check alone in the
+working tree, which the clean clone could not run: it passed on both.
 
 2. Records
 ==========
@@ -250,6 +266,7 @@ The runs that decided something have a record of their own:
 - 18_eco_route.rst: run 28, revision B's ECO routed from its guides to sign-off; a route of only the changed nets with every other wire held, tried on a scratch copy.
 - 19_closure.rst: runs 29 and 30, revision A's ECO routed from its guides, both revisions to SIGNOFF PASS, the own checks and the routed clock figures; a route of only the changed nets with every other wire re-encoded as fixed, tried on a scratch copy.
 - 20_held_eco_route.rst: runs 32 to 34, the ECO's changed nets routed with every other wire held, both revisions to SIGNOFF PASS, and a clean checkout to global route.
+- 21_clean_signoff.rst: runs 35 and 36, ``make signoff`` from a clean checkout, timed, both revisions to SIGNOFF PASS; the tree's mirroring step does not repeat exactly.
 
 3. Report excerpts
 ==================

@@ -11,20 +11,23 @@ read every table. The block is flat in ASAP7 at 1.0 GHz with 18 SRAM
 macros, and is laid out twice from one netlist: revision A, and revision
 B with a strip removed along the north edge.
 
-![Revision A, routed, filled (run 32, after its ECO)](runs/vxr_a_final.png)
+![Revision A, routed, filled (run 35, after its ECO)](runs/vxr_a_final.png)
 
-Both revisions are **signed off**: `signoff run signoff/REV.toml --record
--j 7` gave **SIGNOFF PASS** on revision A and on revision B (run 33, side
-by side) on their final databases after the ECO stage of this flow, whose
-changed nets are now routed with every other wire held (run 32, record
-runs/20_held_eco_route.rst). Release 1.0 (commit b3d37b2, runs 29 to 31)
-was signed off on the same routes with the ECO's earlier route of the
-whole block. `signoff/pending` is removed, since no row is left. The
-project's own checks (floorplan, scan shift, Vt mix, spare cells, views,
-pins, four-state reset, each beside its bad case) pass on both final
-databases of run 32. What is still open is listed under "Open": above
-all, `make signoff` has not been run and timed from a clean checkout, and
-the SRAM clock lead at FF on revision A is below the design plan's figure.
+Both revisions are **signed off** from a clean checkout: one `make
+signoff` on a fresh clone of commit 4325ad2 with an empty build folder
+(run 35, record runs/21_clean_signoff.rst) built both revisions from the
+RTL, ran `signoff run signoff/REV.toml --record -j 7` on each and gave
+**SIGNOFF PASS** on revision A and on revision B, with the project's own
+checks (floorplan, scan shift, Vt mix, spare cells, views, pins,
+four-state reset, each beside its bad case) passing on both. It took
+**15,967 s (4 h 26 min)** wall on this machine, against the goal of six
+hours. `signoff/pending` is removed, since no row is left. Release 1.0
+(commit b3d37b2, runs 29 to 31) was signed off on earlier layouts of the
+same design; no release has been made of run 35. What is still open is
+listed under "Open": above all, the SRAM clock lead at FF is below the
+design plan's figure on both revisions, and the layouts of a clean run are
+close to, but not equal to, those of the run before (the tree's mirroring
+step does not repeat exactly).
 
 ## Release 1.0
 
@@ -36,135 +39,126 @@ revisions, with the release bars and the comparison of runs/signoff.csv
 1,760 s at 10.1 GB. Its figures are those of runs 29 to 31 on its final
 databases, which the flow of commit 534f61e built (its stage inputs
 unchanged up to b3d37b2; for revision B this rests on the stages' stamps
-only, since run 34 did not repeat B's placement from a clean checkout,
-section "Turnaround"): setup +10.4 ps (A) and +18.9 ps (B) at SS, hold
-at FF +4.6 ps (A) and +0.8 ps (B) (runs/19_closure.rst). `make signoff`
-from a clean checkout was not run at that commit (about eight hours by its
-stage times); run 30 ran it with every stage current. The figures in the
-rest of this README are run 33's, after release 1.0; no release has been
-made of them.
+only, section "Turnaround"): setup +10.4 ps (A) and +18.9 ps (B) at SS,
+hold at FF +4.6 ps (A) and +0.8 ps (B) (runs/19_closure.rst). `make
+signoff` from a clean checkout was not run at that commit; run 35 ran it
+at commit 4325ad2, whose flow differs from release 1.0's in the ECO
+stage's route (record runs/20_held_eco_route.rst). The figures in the rest
+of this README are run 35's; no release has been made of them.
 
 ## Status of sign-off
 
-Run 33 signed both revisions off with `signoff run signoff/REV.toml
---record -j 7`, side by side (A 2,376 s and 15.0 GB, B 1,981 s and
-10.1 GB), on their final databases after the ECO stage of run 32. The
-databases are revision A's and B's routes of run 27, which the flow of
-commit 534f61e made (for B by the stamps only: run 34 repeated A's
-databases from a clean checkout byte for byte, but not B's), and the ECO
-of this commit on them, run with make held
-at the route (`-o build/REV/5_2_route.odb`): this commit's fix to the
-router's marker count (`flow/lib/post_cts.tcl`) restamps every stage from
-global route on, without changing what the stages make. The ECO's
-repair is that of runs 28 and 29; only its route differs (record
-runs/20_held_eco_route.rst). runs/signoff.csv holds both revisions'
-figures of run 33.
+Run 35: `make signoff` from a clean checkout of commit 4325ad2, timed
+(record runs/21_clean_signoff.rst). Its two sign-off runs, side by side at
+seven jobs each, took 1,923 s and 15.3 GB (A) and 1,483 s and 10.1 GB (B).
+runs/signoff.csv holds both revisions' figures of run 35. The lock check
+was not applicable in the clean clone (the locked copy is not beside a
+clone); it passed on both revisions in the working tree at the same limits
+(run 36, `signoff run signoff/REV.toml --only lock`).
 
-| Check class | A (run 33) | B (run 33) |
+| Check class | A (run 35) | B (run 35) |
 |---|---|---|
-| lock, size, structure, design, equiv, crossings, rtl | pass | pass |
+| size, structure, design, equiv, crossings, rtl | pass | pass |
+| lock | pass (run 36, working tree) | pass (run 36, working tree) |
 | bench, coverage, mutants, gatesim | pass (lines 99.8%, branches 99.4%, mutants 100%) | pass (same RTL and bench) |
 | placement, macros, grid, lvs, drc, routing | pass, no router or deck marker | pass, no router or deck marker |
 | parasitics, corners, sdc, constrained, exceptions | pass | pass |
-| slack | pass: setup +9.9 ps at SS; hold +4.0 ps SS, +6.4 ps TT, +4.5 ps FF; shift met | pass: setup +16.0 ps at SS; hold +4.4 ps SS, +7.8 ps TT, +3.1 ps FF; shift met |
-| electrical | pass: slew 0.300 ns worst at SS, capacitance 17.1 fF worst | pass: slew 0.284 ns, capacitance 18.6 fF |
-| clocks | pass: clock-pin slew 47.9 ps, port skew 36.4 ps | pass: 43.0 ps, 33.3 ps |
+| slack | pass: setup +5.5 ps at SS; hold +2.0 ps SS, +6.0 ps TT, +4.6 ps FF; shift met | pass: setup +5.0 ps at SS; hold +8.3 ps SS, +6.5 ps TT, +2.7 ps FF; shift met |
+| electrical | pass: slew 0.286 ns worst at SS, capacitance 16.6 fF worst | pass: slew 0.297 ns, capacitance 19.1 fF |
+| clocks | pass: clock-pin slew 48.5 ps, port skew 35.5 ps | pass: 45.5 ps, 31.1 ps |
 | ir, power | pass: 1.53%, 187.0 mW (estimates) | pass: 2.19%, 187.0 mW (estimates) |
 | goals (outline) | pass | pass |
 | verdict | **SIGNOFF PASS** | **SIGNOFF PASS** |
 
 ## Targets and results
 
-Each figure names the run that gave it (runs/README.rst). Sign-off figures
-are on sign-off's own extraction; those on paths through the SRAMs, and
-the IR and power figures, rest on the SRAMs' typical-only view and are
-estimates. Flow figures (global route) are the flow's own estimate.
+Each figure names the run that gave it (runs/README.rst); run 35 is the
+clean `make signoff` at commit 4325ad2. Sign-off figures are on sign-off's
+own extraction; those on paths through the SRAMs, and the IR and power
+figures, rest on the SRAMs' typical-only view and are estimates. Flow
+figures (global route) are the flow's own estimate.
 
 | Target | Limit | A | B |
 |---|---|---|---|
-| Setup at SS, func, 1.0 GHz | >= 0 ps | +9.9 ps (run 33) | +16.0 ps (run 33) |
-| Hold, func, every corner | >= 0 ps | +4.0 ps SS, +6.4 ps TT, +4.5 ps FF (run 33) | +4.4 ps SS, +7.8 ps TT, +3.1 ps FF (run 33) |
-| Shift at 100 MHz, SS | >= 0 ps | +726.7 ps; `scan_en` to `scan_out` +1.50 ns (run 33) | +800.9 ps; +1.50 ns (run 33) |
-| Slew at SS | 0.32 ns | no pin over, worst 0.300 ns (run 33) | no pin over, worst 0.284 ns (run 33) |
-| Capacitance | 23.04 fF | no pin over, worst 17.08 fF (run 33) | no pin over, worst 18.64 fF (run 33) |
-| Clock-pin slew at TT | 60 ps | 47.9 ps (run 33) | 43.0 ps (run 33) |
-| Port-register skew | 50 ps of the mean | 36.4 ps (run 33) | 33.3 ps (run 33) |
-| Setup at global route, SS | >= 0 ps | +20.5 ps (run 27) | +36.1 ps (run 27) |
-| Hold at global route, FF | >= 0 ps | +14.5 ps (run 27) | +14.9 ps (run 27) |
-| Global route overflow | 0 | 0 (run 27) | 0 (run 27) |
-| SRAM clock lead at FF, routed | >= 50 ps (plan) | 42.6 ps, missed (run 32, `make clock-figures`) | 52.0 ps (run 32) |
-| Router violations | 0 | 0 (run 32, ECO's held route) | 0 (run 32, ECO's held route) |
-| DRC deck, LVS | 0, clean | 0, clean (run 33) | 0, clean (run 33) |
-| Static IR drop | <= 3% | 1.53% (run 33) | 2.19% (run 33) |
-| Power, bench workload | -- | 187.0 mW (run 33) | 187.0 mW (run 33) |
-| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 33) | 75,835.8 um2 (run 33) |
-| Latency, descriptor to first header | <= 14 cycles | 12 (run 33, bench) | 12 (run 33, bench) |
-| Lookup rate, copy rate | 100% | 100%, 100% (run 33) | 100%, 100% (run 33) |
-| Line and branch coverage | >= 90% | 99.8%, 99.4% (run 33) | 99.8%, 99.4% (run 33) |
-| Mutants caught | 85%, 70% control | 100%, 100% (run 33) | 100%, 100% (run 33) |
-| SLVT share of cells | <= 28% | 1.72% (run 32, `make vt-mix`) | 1.60% (run 32, `make vt-mix`) |
-| Spare cells | about 1% | 544 gates, 1.12% (run 32) | 516 gates, 1.06% (run 32) |
-| `make signoff` from a clean checkout | 6 hours | not run; about 5.6 hours estimated (section "Turnaround") | (one run for both) |
+| Setup at SS, func, 1.0 GHz | >= 0 ps | +5.5 ps (run 35) | +5.0 ps (run 35) |
+| Hold, func, every corner | >= 0 ps | +2.0 ps SS, +6.0 ps TT, +4.6 ps FF (run 35) | +8.3 ps SS, +6.5 ps TT, +2.7 ps FF (run 35) |
+| Shift at 100 MHz, SS | >= 0 ps | +726.6 ps; `scan_en` to `scan_out` +1.50 ns (run 35) | +807.3 ps; +1.50 ns (run 35) |
+| Slew at SS | 0.32 ns | no pin over, worst 0.286 ns (run 35) | no pin over, worst 0.297 ns (run 35) |
+| Capacitance | 23.04 fF | no pin over, worst 16.58 fF (run 35) | no pin over, worst 19.09 fF (run 35) |
+| Clock-pin slew at TT | 60 ps | 48.5 ps (run 35) | 45.5 ps (run 35) |
+| Port-register skew | 50 ps of the mean | 35.5 ps (run 35) | 31.1 ps (run 35) |
+| Setup at global route, SS | >= 0 ps | +20.5 ps (run 35) | +30.6 ps (run 35) |
+| Hold at global route, FF | >= 0 ps | +14.5 ps (run 35) | +15.0 ps (run 35) |
+| Global route overflow | 0 | 0 (run 35) | 0 (run 35) |
+| SRAM clock lead at FF, routed | >= 50 ps (plan) | 43.8 ps, missed (run 35, `make clock-figures`) | 46.2 ps, missed (run 35) |
+| Router violations | 0 | 0 (run 35, ECO's held route) | 0 (run 35, ECO's held route) |
+| DRC deck, LVS | 0, clean | 0, clean (run 35) | 0, clean (run 35) |
+| Static IR drop | <= 3% | 1.53% (run 35) | 2.19% (run 35) |
+| Power, bench workload | -- | 187.0 mW (run 35) | 187.0 mW (run 35) |
+| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 35) | 75,835.8 um2 (run 35) |
+| Latency, descriptor to first header | <= 14 cycles | 12 (run 35, bench) | 12 (run 35, bench) |
+| Lookup rate, copy rate | 100% | 100%, 100% (run 35) | 100%, 100% (run 35) |
+| Line and branch coverage | >= 90% | 99.8%, 99.4% (run 35) | 99.8%, 99.4% (run 35) |
+| Mutants caught | 85%, 70% control | 100%, 100% (run 35) | 100%, 100% (run 35) |
+| SLVT share of cells | <= 28% | 1.72% (run 35, `make vt-mix`) | 1.35% (run 35, `make vt-mix`) |
+| Spare cells | about 1% | 544 gates, 1.12% (run 35) | 516 gates, 1.07% (run 35) |
+| `make signoff` from a clean checkout | 6 hours | 15,967 s, 4 h 26 min (run 35) | (one run for both) |
 
 The SRAM clock lead at FF is the design plan's figure, which sign-off does
-not judge. On revision A's routed tree it is 42.6 ps, below the plan's
-50 ps; on B 52.0 ps (run 32; 43.2 and 51.3 ps after the ECO's route of the
-whole block in runs 28 and 29). The tree stage's estimate before routing
-read it lower on both (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run
-27).
+not judge. On the routed trees of run 35 it is 43.8 ps (A) and 46.2 ps
+(B), below the plan's 50 ps on both; on the layouts of run 32 it was
+42.6 ps and 52.0 ps. The tree stage's estimate before routing read it
+lower (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run 27).
 
 ## Open
 
-- `make signoff` from a clean checkout has not been run or timed. With the
-  held route in the ECO stage it should take about 5.6 hours (section
-  "Turnaround"), an estimate from stage times. Revision B's databases from
-  a clean checkout differ from the signed-off ones from placement on (run
-  34), so that run has to sign B off anew.
-- The SRAM clock lead at FF on revision A (42.6 ps against the plan's
-  50 ps), and the balance of the gated branches against it.
-- Hold margin at FF is small on both revisions: +4.5 ps on A, +3.1 ps on B.
+- The SRAM clock lead at FF, below the plan's 50 ps on both revisions
+  (A 43.8 ps, B 46.2 ps, run 35), and the balance of the gated branches
+  against it.
+- A clean run does not repeat the last layout exactly: the mirroring step
+  after the tree (`optimize_mirroring` in `flow/lib/cts.tcl`) turned one
+  flop differently on revision A and mirrored two more instances on B in
+  run 35 than in run 27, and every later stage follows from that (record
+  runs/21_clean_signoff.rst, section 2). Each clean run is signed off anew,
+  as run 35 was; the step is not yet made repeatable.
+- Margins are thin: setup +5.5 ps (A) and +5.0 ps (B) at SS, hold +2.0 ps
+  at SS on A and +2.7 ps at FF on B (run 35).
 - The calibration of the global-route parasitic estimate against the
   extracted wires.
 - Per-revision clock and ECO files: the revisions share every tree and ECO
   setting, so each revision has only its floorplan file (flow/vxr_a/,
   flow/vxr_b/); a per-revision clock or ECO file would hold nothing of its
   own.
-- The held route has been run on two ECOs only (run 32). A larger ECO may
-  use all three rounds and then fall back to the route of the whole block
-  (about 100 minutes and 30 GB a revision).
+- The held route has been run on four ECOs (runs 32 and 35), each clean in
+  its second round. A larger ECO may use all three rounds and then fall
+  back to the route of the whole block (about 100 minutes and 30 GB a
+  revision).
+- doc/integration.rst gives release 1.0's figures; run 35's are in this
+  README and record runs/21_clean_signoff.rst.
 
 ## Turnaround
 
-`make signoff` has not been timed from a clean checkout. Stage times on
-this machine, at six threads a stage and twelve for the router: synthesis
-25 s, floorplan 23 s, global placement 42 s, placement 377 s, tree 615 to
-621 s, global route 951 s (run 25 to 27), detailed route 5,908 s (A) and
-5,697 s (B) at 29 to 31 GB (run 27), the ECO stage with the held route
-1,713 s (A) and 1,670 s (B) at 15.9 GB and 14.7 GB (run 32, each alone;
-the route of the whole block took 6,386 s and 5,917 s in runs 29 and 28),
-fill, GDS and feed points about 80 s, and the two sign-off runs side by
-side at seven jobs 2,376 s (A, 15.0 GB) and 1,981 s (B, 10.1 GB, run 33).
+`make signoff` from a clean checkout of commit 4325ad2 took 15,967 s
+(4 h 26 min) wall with 31.0 GB for its largest process (run 35, `/usr/bin/time
+-v make signoff`, record runs/21_clean_signoff.rst), at six threads a stage
+and twelve for the router on this machine's 15 cores. It runs revision B's
+stages up to global route beside revision A's flow (2,111 s), A's flow to
+its final database (7,982 s: tree 696 s, global route 1,088 s, detailed
+route 4,580 s, ECO with the held route 1,106 s), A's own checks beside B's
+route (4,549 s), B's ECO and final stages alone (1,493 s), and the two
+sign-off runs side by side at seven jobs (A 1,923 s, B 1,483 s) with B's own
+checks beside them. The two detailed routes cannot overlap (about 30 GB
+each, record runs/07_route_memory.rst) and are more than half of the time.
 
-`make signoff` runs revision B's stages up to global route beside revision
-A's flow, revision A's own checks beside B's route, B's ECO alone (its
-fallback would need 30 GB again), and the two sign-off runs side by side
-with B's own checks beside them. The two detailed routes cannot overlap
-(about 30 GB each, record runs/07_route_memory.rst). From a clean
-checkout, both revisions reached global route side by side in 2,401 s
-(run 34, record runs/20_held_eco_route.rst, section 6). Added up with
-that, revision A's flow to its final database (about 2.8 hours), B's
-route, ECO and final stages (about 2.1 hours) and the sign-off runs
-(about 0.7 hours) come to about 5.6 hours, against the goal of six. That
-is an estimate from stage times, not a timed run of `make signoff`. The two
-detailed routes are now most of it.
-
-Run 34 also showed that the flow repeats on revision A: from a clean
-checkout, its netlist and every database up to its detailed route (5,344 s,
-30.7 GB) came out byte for byte equal to those that its signed-off
-database was built from.
-Revision B's differ from placement on (setup at global route +42.7 ps
-against +36.1 ps), for a cause not established, so a clean `make signoff`
-builds a revision B that has not been signed off yet.
+The flow repeats up to placement: in run 35, both revisions' netlists and
+databases up to placement came out byte for byte equal to those of run 27
+(in run 34, revision B's placement file differed while a listing of every
+instance and net was equal). The mirroring step after the
+tree does not repeat exactly, so the layouts differ from there on by a few
+turned cells; run 34 had repeated revision A's databases up to its
+detailed route, and run 35 did not (record runs/21_clean_signoff.rst,
+section 2). Release 1.0's provenance for revision B therefore rests on
+the stages' stamps only.
 
 ## RTL freeze
 
