@@ -28,8 +28,14 @@ those of runs 28 and 29. After it, the ECO stage's route changed to a
 route of the changed nets with every other wire held, on the same routes
 of run 27 (runs 32 and 33, runs/20_held_eco_route.rst): the timing,
 electrical and clock figures of those databases differ from the tables
-below by a few picoseconds and are given in the README. No release has
-been made of them, and these notes are not yet updated to them.
+below by a few picoseconds. ``make signoff`` from a clean checkout of
+commit 4325ad2 (run 35, runs/21_clean_signoff.rst) then built both
+revisions anew and signed them off; its layouts differ from those of runs
+28 and 29 from the tree's mirroring step on, and its figures are given in
+the README and in that record. These notes are not yet updated to run
+35's figures: the outlines, pins, supply grid and kinds of view are
+the same, while timing, clock, IR, spare-cell and Vt figures are those of
+release 1.0.
 
 1. Outline and keep-out
 =======================

@@ -1,6 +1,6 @@
-=================================================================
-21  ``make signoff`` from a clean checkout (run 35)
-=================================================================
+=========================================================================
+21  ``make signoff`` from a clean checkout (run 35) and release 1.1
+=========================================================================
 
 Run 35 is one ``make signoff`` on a fresh clone of commit 4325ad2 with an
 empty build folder, timed with ``/usr/bin/time -v``, at the flow's pinned
@@ -151,4 +151,16 @@ FF.
 - The SRAM clock lead at FF is below the design plan's 50 ps on both
   revisions now (A 43.8 ps, B 46.2 ps; ``make clock-figures``); sign-off
   does not judge it.
-- No release was made of these figures.
+
+5. Run 37: release 1.1
+======================
+
+Commit e0e452f records run 35 and changes no flow file against 4325ad2.
+At it, with the build folder of run 35, ``signoff run signoff/REV.toml
+--release -j 7`` on both revisions side by side gave **SIGNOFF PASS** on
+both: 29 checks passed each, the lock check and the comparison with
+runs/signoff.csv (18 of 18 figures) among them; frozen, antenna, rebuilt,
+levels and faults not applicable. Revision A took 1,747 s at 15.1 GB,
+B 1,370 s at 10.1 GB. The working tree held one uncommitted edit to the
+introduction of doc/integration.rst during the run. Release 1.1 is commit
+e0e452f.

@@ -115,6 +115,8 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 35    A         final, sign-off     5.5        --          4.6        --        0      --          make signoff (clean checkout)
 35    B         final, sign-off     5.0        --          2.7        --        0      --          make signoff (clean checkout)
 36    A, B      lock check          --         --          --         --        --     --          signoff run --only lock
+37    A         release sign-off    5.5        --          4.6        --        0      --          signoff run --release (e0e452f)
+37    B         release sign-off    5.0        --          2.7        --        0      --          signoff run --release (e0e452f)
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -240,6 +242,10 @@ final rows give sign-off's worst at SS (setup) and FF (hold). Its
 layouts differ from those of run 33 from the mirroring step after the
 tree on (one flop on revision A). Run 36 is the lock check alone in the
 working tree, which the clean clone could not run: it passed on both.
+Run 37 is ``signoff run signoff/REV.toml --release -j 7`` on both
+revisions side by side at commit e0e452f, release 1.1, on run 35's final
+databases: SIGNOFF PASS on both, with the lock check and the recorded
+figures compared (A 1,747 s, 15.1 GB; B 1,370 s, 10.1 GB).
 
 2. Records
 ==========
@@ -266,7 +272,7 @@ The runs that decided something have a record of their own:
 - 18_eco_route.rst: run 28, revision B's ECO routed from its guides to sign-off; a route of only the changed nets with every other wire held, tried on a scratch copy.
 - 19_closure.rst: runs 29 and 30, revision A's ECO routed from its guides, both revisions to SIGNOFF PASS, the own checks and the routed clock figures; a route of only the changed nets with every other wire re-encoded as fixed, tried on a scratch copy.
 - 20_held_eco_route.rst: runs 32 to 34, the ECO's changed nets routed with every other wire held, both revisions to SIGNOFF PASS, and a clean checkout to global route.
-- 21_clean_signoff.rst: runs 35 and 36, ``make signoff`` from a clean checkout, timed, both revisions to SIGNOFF PASS; the tree's mirroring step does not repeat exactly.
+- 21_clean_signoff.rst: runs 35 to 37, ``make signoff`` from a clean checkout, timed, both revisions to SIGNOFF PASS, release 1.1; the tree's mirroring step does not repeat exactly.
 
 3. Report excerpts
 ==================

@@ -21,13 +21,29 @@ RTL, ran `signoff run signoff/REV.toml --record -j 7` on each and gave
 checks (floorplan, scan shift, Vt mix, spare cells, views, pins,
 four-state reset, each beside its bad case) passing on both. It took
 **15,967 s (4 h 26 min)** wall on this machine, against the goal of six
-hours. `signoff/pending` is removed, since no row is left. Release 1.0
-(commit b3d37b2, runs 29 to 31) was signed off on earlier layouts of the
-same design; no release has been made of run 35. What is still open is
+hours. `signoff/pending` is removed, since no row is left. **Release 1.1
+is commit e0e452f**, with the figures of run 35 (section "Release 1.1");
+release 1.0 (commit b3d37b2, runs 29 to 31) was signed off on earlier
+layouts of the same design. What is still open is
 listed under "Open": above all, the SRAM clock lead at FF is below the
 design plan's figure on both revisions, and the layouts of a clean run are
 close to, but not equal to, those of the run before (the tree's mirroring
 step does not repeat exactly).
+
+## Release 1.1
+
+Release 1.1 is commit e0e452f, which records run 35. Its flow files are
+those of commit 4325ad2, at which run 35's `make signoff` from a clean
+checkout built both revisions; the commits between change only the
+records, the excerpts and this README. At e0e452f, on run 35's final
+databases, `signoff run signoff/vxr_a.toml --release -j 7` and `signoff
+run signoff/vxr_b.toml --release -j 7` (run 37, side by side) gave
+**SIGNOFF PASS** on both revisions, with the lock check and the comparison
+of runs/signoff.csv (18 of 18 recorded figures each) passing: A in 1,747 s
+at 15.1 GB, B in 1,370 s at 10.1 GB. The working tree held one
+uncommitted edit during run 37, to the introduction of
+doc/integration.rst, which is committed after it. Its figures are those
+of the tables below (run 35).
 
 ## Release 1.0
 
@@ -44,7 +60,7 @@ hold at FF +4.6 ps (A) and +0.8 ps (B) (runs/19_closure.rst). `make
 signoff` from a clean checkout was not run at that commit; run 35 ran it
 at commit 4325ad2, whose flow differs from release 1.0's in the ECO
 stage's route (record runs/20_held_eco_route.rst). The figures in the rest
-of this README are run 35's; no release has been made of them.
+of this README are run 35's, those of release 1.1.
 
 ## Status of sign-off
 
