@@ -91,7 +91,6 @@ set_dont_use_cells
 set hold_buffers [new_instances $block $after_setup]
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -88,8 +88,11 @@ repair_timing -hold -hold_margin $hold_margin
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
+# No optimize_mirroring here or after the tree. It gained 0.6% of wire length
+# a stage, but after the tree it flipped 16,778 cells in one run of revision A
+# and 16,779 in another from the same database, so no clean run repeated the
+# signed-off layout.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Repair adds buffers, ties and hold cells with loose supply pins.
