@@ -404,7 +404,9 @@ proc marker_nets {block report} {
     close $input
     set nets {}
     foreach {- sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $text] {
-        foreach source $sources {
+        # Split on spaces, not as a Tcl list, which would drop the
+        # backslashes of escaped names (clknet_leaf_52_u_queue.gen_entry\[2\]...).
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {![string match net:* $source]} continue
             set name [string range $source 4 end]
             set net [$block findNet $name]
