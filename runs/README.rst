@@ -117,6 +117,18 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 36    A, B      lock check          --         --          --         --        --     --          signoff run --only lock
 37    A         release sign-off    5.5        --          4.6        --        0      --          signoff run --release (e0e452f)
 37    B         release sign-off    5.0        --          2.7        --        0      --          signoff run --release (e0e452f)
+38    A         placement           19.2       --          10.0       --        --     --          make signoff (699d713)
+38    B         placement           20.5       --          9.9        --        --     --          make signoff (699d713)
+38    A         tree                6.8        0.0         -0.2       --        --     --          make signoff (699d713)
+38    B         tree                2.8        0.0         4.1        --        --     --          make signoff (699d713)
+38    A         global route        23.2       0.0         14.8       0         --     40,831      make signoff (699d713)
+38    B         global route        38.6       0.0         14.6       0         --     40,887      make signoff (699d713)
+38    A         detailed route      -8.9       -9.5        -12.0      --        0      40,831      make signoff (699d713)
+38    A         ECO, held route     1.1        0.0         2.4        --        0      40,839      make signoff (699d713)
+38    B         detailed route      -23.0      -37.7       -7.8       --        0      40,887      make signoff (699d713)
+38    B         ECO, stopped        --         --          --         --        1      --          make signoff (699d713)
+39    A         final, sign-off     1.1        --          2.3        --        0      --          signoff run (699d713), FAIL
+40    B         held route, copy    --         --          --         --        1      --          held_route.tcl on run 38's input
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -246,6 +258,20 @@ Run 37 is ``signoff run signoff/REV.toml --release -j 7`` on both
 revisions side by side at commit e0e452f, release 1.1, on run 35's final
 databases: SIGNOFF PASS on both, with the lock check and the recorded
 figures compared (A 1,747 s, 15.1 GB; B 1,370 s, 10.1 GB).
+Run 38 is ``make signoff`` at commit 699d713, which leaves out the
+mirroring step after placement and after the tree, in a build folder that
+held run 35's stages before placement (record 22). A second clone ran both
+revisions' placement and tree stages beside it, and the databases came out
+equal byte for byte. Its tree rows give the tree stage's figures after its
+repair (reports/cts.txt). Revision B's ECO left one marker after two
+rounds of the held route and fell back to a route of the whole block,
+which was stopped by hand (its DRC column is that marker).
+Run 39 is ``signoff run signoff/vxr_a.toml -j 7`` on revision A's final
+database of run 38: SIGNOFF FAIL on port-register skew alone (122.5 ps
+against 50 ps, the 192 registers behind the ingress input gate), with
+setup +1.1 ps and hold +2.3 ps passing. Run 40 repeated revision B's
+second held-route round of run 38 on a scratch copy: the same single
+marker, on a clock net whose escaped name the ECO stage did not find.
 
 2. Records
 ==========
@@ -273,6 +299,7 @@ The runs that decided something have a record of their own:
 - 19_closure.rst: runs 29 and 30, revision A's ECO routed from its guides, both revisions to SIGNOFF PASS, the own checks and the routed clock figures; a route of only the changed nets with every other wire re-encoded as fixed, tried on a scratch copy.
 - 20_held_eco_route.rst: runs 32 to 34, the ECO's changed nets routed with every other wire held, both revisions to SIGNOFF PASS, and a clean checkout to global route.
 - 21_clean_signoff.rst: runs 35 to 37, ``make signoff`` from a clean checkout, timed, both revisions to SIGNOFF PASS, release 1.1; the tree's mirroring step does not repeat exactly.
+- 22_repeatable_tree.rst: runs 38 to 40, the mirroring step left out, placement and tree repeated byte for byte, revision A's sign-off, and revision B's ECO route.
 
 3. Report excerpts
 ==================

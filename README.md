@@ -26,9 +26,23 @@ is commit e0e452f**, with the figures of run 35 (section "Release 1.1");
 release 1.0 (commit b3d37b2, runs 29 to 31) was signed off on earlier
 layouts of the same design. What is still open is
 listed under "Open": above all, the SRAM clock lead at FF is below the
-design plan's figure on both revisions, and the layouts of a clean run are
-close to, but not equal to, those of the run before (the tree's mirroring
-step does not repeat exactly).
+design plan's figure on both revisions.
+
+The flow at the head of this repository differs from release 1.1 in two
+places. The mirroring step after placement and after the tree is left out,
+since after the tree it did not repeat, and with that both revisions'
+placement and tree databases came out equal byte for byte in two runs
+(run 38, record runs/22_repeatable_tree.rst). The ECO's held
+route now finds nets with escaped names in the router's markers. This flow
+has not yet been taken through `make signoff` to the end. In run 38,
+revision A's layout of it reached its final database, and sign-off of it
+(run 39) gave **SIGNOFF FAIL** on port-register skew alone (122.5 ps
+against 50 ps): the tree stage's clock-slew repair moved the clock pin of
+the ingress input gate from the trunk down to a register leaf, so its 192
+registers are clocked about 110 ps late. Revision B's ECO fell back to a
+route of the whole block, which was stopped for time. Release 1.1 is
+therefore still the signed-off release, and the repair of the tree stage
+is open.
 
 ## Release 1.1
 
@@ -131,12 +145,21 @@ lower (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run 27).
 - The SRAM clock lead at FF, below the plan's 50 ps on both revisions
   (A 43.8 ps, B 46.2 ps, run 35), and the balance of the gated branches
   against it.
-- A clean run does not repeat the last layout exactly: the mirroring step
-  after the tree (`optimize_mirroring` in `flow/lib/cts.tcl`) turned one
-  flop differently on revision A and mirrored two more instances on B in
-  run 35 than in run 27, and every later stage follows from that (record
-  runs/21_clean_signoff.rst, section 2). Each clean run is signed off anew,
-  as run 35 was; the step is not yet made repeatable.
+- Release 1.1's flow does not repeat its layout exactly: its mirroring
+  step after the tree turned one flop differently on revision A in run 35
+  than in run 27 (record runs/21_clean_signoff.rst, section 2). The head's
+  flow leaves the step out, and its placement and tree repeat (record
+  runs/22_repeatable_tree.rst); the stages after the tree have not been
+  repeated with it from a clean checkout, and it is not yet signed off on
+  either revision.
+- Revision B's ECO in run 38 fell back to a route of the whole block,
+  because the held route's marker named a clock net by an escaped name
+  that the stage did not find. The stage is mended and shown to name the
+  net on that marker, but B's ECO has not been run again.
+- The tree stage's clock-slew repair can move a clock gate's pin from the
+  trunk to a register leaf and make its registers late; with the head's
+  flow this failed revision A's port-register skew (run 39, record
+  runs/22_repeatable_tree.rst, section 3). The repair is not yet mended.
 - Margins are thin: setup +5.5 ps (A) and +5.0 ps (B) at SS, hold +2.0 ps
   at SS on A and +2.7 ps at FF on B (run 35).
 - The calibration of the global-route parasitic estimate against the
@@ -145,12 +168,11 @@ lower (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run 27).
   setting, so each revision has only its floorplan file (flow/vxr_a/,
   flow/vxr_b/); a per-revision clock or ECO file would hold nothing of its
   own.
-- The held route has been run on four ECOs (runs 32 and 35), each clean in
-  its second round. A larger ECO may use all three rounds and then fall
+- The held route has been run on six ECOs. Those of runs 32 and 35 and
+  revision A's of run 38 were clean in their second round; revision B's of
+  run 38 left one marker (see above). A larger ECO may use all three rounds and then fall
   back to the route of the whole block (about 100 minutes and 30 GB a
   revision).
-- doc/integration.rst gives release 1.0's figures; run 35's are in this
-  README and record runs/21_clean_signoff.rst.
 
 ## Turnaround
 
@@ -174,7 +196,10 @@ tree does not repeat exactly, so the layouts differ from there on by a few
 turned cells; run 34 had repeated revision A's databases up to its
 detailed route, and run 35 did not (record runs/21_clean_signoff.rst,
 section 2). Release 1.0's provenance for revision B therefore rests on
-the stages' stamps only.
+the stages' stamps only. The head's flow leaves that step out, and in run
+38 both revisions' placement and tree databases were equal byte for byte
+to those of a second clone run beside it (record
+runs/22_repeatable_tree.rst).
 
 ## RTL freeze
 
