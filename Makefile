@@ -151,6 +151,26 @@ cts: $(BUILD_DIR)/4_cts.odb
 
 $(eval $(call database_stage,4_cts,flow/lib/cts.tcl,$(CTS_INPUTS)))
 
+# The tree stage stops if a link's port register stands more than 50 ps from
+# the register mean (flow/lib/clock_eco.tcl, clock_budget). Its bad case:
+# the tree database with the ingress input gate's clock pin moved onto a
+# register leaf, as the clock-pin slew repair of run 38 did, must be
+# rejected, after the database as written has passed.
+.PHONY: clock-budget-bad
+CLOCK_BUDGET_BAD_DIR = $(BUILD_DIR)/bad_case/clock_budget
+clock-budget-bad: $(BUILD_DIR)/4_cts.odb
+	@mkdir -p $(CLOCK_BUDGET_BAD_DIR)
+	@log=$(CLOCK_BUDGET_BAD_DIR)/check.log; \
+	if env BAD_DIR=$(CLOCK_BUDGET_BAD_DIR) $(OPENROAD) tests/cases/gate_on_register_leaf.tcl > $$log 2>&1; then \
+	    grep -E "^(tree database|bad case)" $$log; echo "the port budget passed a gate on a register leaf"; exit 1; \
+	elif grep -q "^tree database: .* within the budget" $$log && grep -q "^bad case: .* moved" $$log \
+	     && grep -q "clock budget: a port register stands" $$log; then \
+	    grep -E "^(tree database|bad case)|clock budget: a port" $$log; \
+	    echo "the port budget rejected the gate on a register leaf, as it must"; \
+	else \
+	    grep -E "^(tree database|bad case)|Error|error" $$log; echo "the port budget's bad case failed for another reason, log $$log"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Routing: global route with repair, detailed route, extraction
 # ----------------------------------------------------------------------------
@@ -179,7 +199,7 @@ $(eval $(call database_stage,5_2_route,flow/lib/detail_route.tcl,$(DRT_INPUTS),$
 # 20). ECO_ROUTE is part of the stage's stamp.
 ECO_ROUTE    ?= held
 export ECO_ROUTE
-ECO_INPUTS   := $(BUILD_DIR)/5_2_route.odb $(COMMON_TCL) flow/lib/eco.tcl flow/lib/clock_eco.tcl flow/lib/stage.tcl \
+ECO_INPUTS   := $(BUILD_DIR)/5_2_route.odb $(COMMON_TCL) flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/clock_eco.tcl flow/lib/stage.tcl \
                 flow/lib/post_cts.tcl flow/lib/held_wires.tcl flow/lib/held_route.tcl constraints/flow.sdc
 
 eco: $(BUILD_DIR)/5_3_eco.odb
@@ -248,7 +268,8 @@ signoff/$(REV).feeds.toml: $(BUILD_DIR)/6_final.odb scripts/feed_points.tcl flow
 # run 27. The own checks are the four-state reset check and, for each
 # revision, the floorplan check, the scan shift simulation, the Vt mix, the
 # spare-cell listing and the hand-off views with their read-back checks, the
-# routed tree's clock figures (a report), and then the pin comparison of B
+# routed tree's clock figures (a report), the bad case of the tree stage's
+# port budget (clock-budget-bad), and then the pin comparison of B
 # against A, each beside the bad case that it must reject. A failing check
 # does not stop the others; the target fails if any failed. Note that make -n
 # runs this recipe for real, since it calls make. The wall time and the
@@ -264,6 +285,7 @@ own-checks:
 	    $(MAKE) REV=$(REV) $$check-bad || status=1; \
 	done; \
 	$(MAKE) REV=$(REV) clock-figures || status=1; \
+	$(MAKE) REV=$(REV) clock-budget-bad || status=1; \
 	if [ $$status = 0 ]; then echo "own checks of $(REV): PASS"; else echo "own checks of $(REV): FAIL"; fi; \
 	exit $$status
 

@@ -99,38 +99,130 @@ proc clock_eco_drives_buffers {net} {
     return 0
 }
 
-# The tree builder leaves a few registers on a trunk net beside its leaf
-# buffers, at the far end of the trunk's wire. Each one over the target
-# moves to the nearest leaf net of the same gate.
-proc clock_eco_move_to_leaf {block net sinks} {
+# Drive strength in a buffer's name: BUFx12f_ASAP7_75t_L gives 12.
+proc clock_eco_drive {master_name} {
+    if {![regexp {^BUFx(\d+)} $master_name - drive]} {
+        return 0
+    }
+    return $drive
+}
+
+# A trunk net over the slew target is repaired where it sits: its driver
+# takes the next larger clock buffer of the tree's list. The driver's
+# footprint changes, so its input and output nets are returned as changed;
+# a driver that is already the largest is left and said so.
+proc clock_eco_upsize_driver {block net apply} {
+    set driver [clock_eco_driver $net]
+    if {$driver eq ""} {
+        return {}
+    }
+    set current [[$driver getMaster] getName]
+    set drive [clock_eco_drive $current]
+    set best ""
+    foreach name $::clock_buffers {
+        set candidate [clock_eco_drive $name]
+        if {$candidate > $drive && ($best eq "" || $candidate < [clock_eco_drive $best])} {
+            set best $name
+        }
+    }
+    if {$best eq ""} {
+        puts [format "ECO clock slew: trunk %s, driver %s (%s) is the largest clock buffer, left" \
+            [$net getName] [$driver getName] $current]
+        return {}
+    }
+    puts [format "ECO clock slew: trunk %s, driver %s from %s to %s" [$net getName] [$driver getName] $current $best]
+    if {!$apply} {
+        return {}
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    return [list $net [[$driver findITerm A] getNet]]
+}
+
+# The latest estimated clock arrival (s, SS) of a leaf net's clock pins, or
+# "" if none is timed.
+proc clock_eco_leaf_latest {leaf} {
+    set latest ""
+    foreach sink [clock_eco_sinks $leaf] {
+        set value [clock_eco_arrival $sink]
+        if {$value ne "" && ($latest eq "" || $value > $latest)} {
+            set latest $value
+        }
+    }
+    return $latest
+}
+
+# The tree builder leaves a few registers and the clock gates on trunk nets
+# beside its leaf buffers. A pin over the slew target is repaired so that
+# no branch changes level:
+# - a clock gate's pin, or any other pin that drives a branch, stays on its
+#   trunk, whose driver is sized up (clock_eco_upsize_driver). In run 38 a
+#   gate's pin 0.4 ps over the target was moved four buffers down, onto a
+#   register leaf, and its 192 port registers came out 110 ps late;
+# - a register's pin moves to the nearest leaf net of the same gate whose
+#   latest arrival lies within the skew window of the register mean at SS,
+#   so that it stays inside the port budget and its branch's balance;
+#   with no such leaf, the trunk's driver is sized up instead.
+proc clock_eco_move_to_leaf {block net sinks {apply 1}} {
     global clock_eco
     set root [clock_eco_root $net]
+    set over {}
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        if {[clock_eco_slew $iterm] > $clock_eco(slew_target)} {
+            lappend over $iterm
+        }
+    }
+    if {![llength $over]} {
+        return {}
+    }
+    lassign [register_arrivals] - means
+    set mean [dict get $means slow]
     set leaves {}
     foreach leaf [clock_eco_leaf_nets $block] {
         if {$leaf eq $net || [clock_eco_drives_buffers $leaf]} continue
         if {[clock_eco_root $leaf] ne $root} continue
-        lappend leaves $leaf
+        set latest [clock_eco_leaf_latest $leaf]
+        if {$latest eq "" || abs($latest - $mean) > $clock_eco(skew_window)} continue
+        lappend leaves [list $leaf $latest]
     }
     set changed {}
-    foreach iterm $sinks {
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        if {[clock_eco_slew $iterm] <= $clock_eco(slew_target)} continue
+    set upsize 0
+    foreach iterm $over {
+        set name [[$iterm getInst] getName]
+        set slew [expr {[clock_eco_slew $iterm] * 1e12}]
+        if {![clock_eco_is_register [$iterm getInst]]} {
+            puts [format "ECO clock slew: %s %.1f ps on trunk %s, drives a branch: stays on the trunk" \
+                $name $slew [$net getName]]
+            set upsize 1
+            continue
+        }
         lassign [clock_eco_xy $iterm] x y
         set best ""
-        foreach leaf $leaves {
+        foreach item $leaves {
+            lassign $item leaf latest
             lassign [[[clock_eco_driver $leaf] findITerm Y] getAvgXY] - lx ly
             set distance [expr {abs($lx - $x) + abs($ly - $y)}]
             if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $leaf $distance]
+                set best [list $leaf $distance $latest]
             }
         }
-        if {$best eq ""} continue
-        set leaf [lindex $best 0]
-        puts [format "ECO clock slew: %s %.1f ps on trunk %s, to leaf %s" [[$iterm getInst] getName] \
-            [expr {[clock_eco_slew $iterm] * 1e12}] [$net getName] [$leaf getName]]
-        $iterm disconnect
-        $iterm connect $leaf
-        lappend changed $net $leaf
+        if {$best eq ""} {
+            puts [format "ECO clock slew: %s %.1f ps on trunk %s, no leaf of %s within %.0f ps of the mean: stays" \
+                $name $slew [$net getName] $root [expr {$clock_eco(skew_window) * 1e12}]]
+            set upsize 1
+            continue
+        }
+        lassign $best leaf distance latest
+        puts [format "ECO clock slew: %s %.1f ps on trunk %s, to leaf %s (latest %+.1f ps of the mean)" $name \
+            $slew [$net getName] [$leaf getName] [expr {($latest - $mean) * 1e12}]]
+        if {$apply} {
+            $iterm disconnect
+            $iterm connect $leaf
+            lappend changed $net $leaf
+        }
+    }
+    if {$upsize} {
+        lappend changed {*}[clock_eco_upsize_driver $block $net $apply]
     }
     return $changed
 }
@@ -150,7 +242,7 @@ proc clock_eco_repair_slew {block apply} {
         }
         if {$worst <= $clock_eco(slew_target)} continue
         if {[clock_eco_drives_buffers $net]} {
-            lappend changed {*}[clock_eco_move_to_leaf $block $net $sinks]
+            lappend changed {*}[clock_eco_move_to_leaf $block $net $sinks $apply]
             continue
         }
         if {[llength $sinks] < 2} continue
@@ -214,11 +306,14 @@ proc clock_eco_clock_iterm {inst} {
 
 # Registers that a data port reaches, or that reach one, through
 # combinational cells only, found on the netlist. Returns name -> clock pin.
-proc clock_eco_port_registers {block} {
+proc clock_eco_port_registers {block {patterns ""}} {
     global clock_eco
+    if {$patterns eq ""} {
+        set patterns $clock_eco(data_ports)
+    }
     set registers [dict create]
     set ports {}
-    foreach pattern $clock_eco(data_ports) {
+    foreach pattern $patterns {
         foreach bterm [$block getBTerms] {
             if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
                 lappend ports $bterm
@@ -357,4 +452,102 @@ proc clock_eco_repair_port_skew {block apply} {
         }
     }
     return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Port budget and branch offsets after each clock edit
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on each link's port paths within 50 ps of the
+# mean of all registers, at every corner (the specification's port-register
+# skew). Each stage that edits the clock measures that spread again after
+# each edit, with the offset of each gated branch, and writes it to its
+# report, so that a tree that breaks the budget stops at the stage that
+# made it. Figures are the stage's own (placement estimate in the tree
+# stage, extracted wires in the ECO), at SS and FF.
+set clock_eco(port_limit) 50e-12
+set clock_eco(links)      {input {desc_*} output {hdr_*}}
+set clock_eco(budget)     {}
+
+# The driver of the free registers' root net (clk_regs), which ends a
+# branch walk as a gate does.
+proc clock_eco_free_root {block} {
+    set clock_net [[$block findBTerm clk] getNet]
+    set free_net [$block findNet "[$clock_net getName]_regs"]
+    if {$free_net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$free_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# Measures and records one step. Returns the widest offset (s) of any
+# link's port register from the register mean, over both corners.
+proc clock_budget {block step} {
+    global clock_eco
+    lassign [register_arrivals] pins means
+    set by_inst [dict create]
+    dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        dict set by_inst [[$iterm getInst] getName] $corners
+    }
+    set lines [list "== $step"]
+    lappend lines [format "register mean        SS %7.1f ps   FF %7.1f ps   %d register clock pins" \
+        [expr {[dict get $means slow] * 1e12}] [expr {[dict get $means fast] * 1e12}] [dict size $pins]]
+    set widest 0.0
+    foreach {link patterns} $clock_eco(links) {
+        set registers [clock_eco_port_registers $block $patterns]
+        foreach corner {slow fast} {
+            set low ""
+            set high ""
+            set untimed 0
+            set count 0
+            dict for {name iterm} $registers {
+                if {![dict exists $by_inst $name $corner]} {
+                    incr untimed
+                    continue
+                }
+                set offset [expr {[dict get $by_inst $name $corner] - [dict get $means $corner]}]
+                if {$low eq "" || $offset < $low} { set low $offset }
+                if {$high eq "" || $offset > $high} { set high $offset }
+                incr count
+            }
+            if {!$count} {
+                error "clock budget: no timed port register on the $link link ($patterns)"
+            }
+            set wide [expr {max(abs($low), abs($high))}]
+            set widest [expr {max($widest, $wide)}]
+            lappend lines [format "%-6s link %-8s %s  %4d registers, %d untimed   earliest %+6.1f  latest %+6.1f  widest %5.1f ps (limit %.0f)%s" \
+                $link $patterns [expr {$corner eq "slow" ? "SS" : "FF"}] $count $untimed \
+                [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$wide * 1e12}] [expr {$clock_eco(port_limit) * 1e12}] \
+                [expr {$wide > $clock_eco(port_limit) ? "  OVER" : ""}]]
+        }
+    }
+    set offsets [branch_offsets $block [clock_eco_free_root $block]]
+    lappend lines "branch offsets from the register mean (ps):"
+    foreach root [lsort [dict keys $offsets]] {
+        lappend lines [format "  %-44s %5d registers  SS %+6.1f  FF %+6.1f" $root [dict get $offsets $root registers] \
+            [expr {[dict get $offsets $root slow] * 1e12}] [expr {[dict get $offsets $root fast] * 1e12}]]
+    }
+    lappend lines [format "widest port register offset: %.1f ps" [expr {$widest * 1e12}]]
+    puts [join $lines \n]
+    lappend clock_eco(budget) {*}$lines
+    return $widest
+}
+
+# Writes every step measured so far, and stops the stage if the last step
+# breaks the port budget.
+proc clock_budget_write {path widest} {
+    global clock_eco
+    set channel [open $path w]
+    puts $channel [join $clock_eco(budget) \n]
+    close $channel
+    if {$widest > $clock_eco(port_limit)} {
+        error [format "clock budget: a port register stands %.1f ps from the register mean, over the %.0f ps limit (%s)" \
+            [expr {$widest * 1e12}] [expr {$clock_eco(port_limit) * 1e12}] $path]
+    }
 }

@@ -50,14 +50,17 @@ hang_sram_clocks $block $clock_net $sram_pins
 # release (CTS-0132), so the branches are balanced here. The SRAM branch
 # goes first because its taps slow the trunk nets they load.
 balance_branches $block $clock_net
+clock_budget $block "tree stage: after branch balance"
 
 # ----------------------------------------------------------------------------
 # Leaf slew and port registers
 # ----------------------------------------------------------------------------
 clock_eco_repair_slew $block 1
 estimate_parasitics -placement
+clock_budget $block "tree stage: after clock-pin slew repair"
 clock_eco_repair_port_skew $block 1
 estimate_parasitics -placement
+clock_budget $block "tree stage: after port-register skew repair"
 
 # ----------------------------------------------------------------------------
 # Scan chains along the tree's leaves
@@ -98,6 +101,10 @@ estimate_parasitics -placement
 write_clock_report [report_file cts.txt] $pre_repair [clock_figures $sram_pins] \
     [llength [new_instances $block $before_hold]] $hold_buffers $sram_pins
 report_cts -out_file [report_file cts_tree.txt]
+# The tree's port budget, after every clock edit; the stage stops here if
+# the last measure breaks it.
+clock_budget_write [report_file cts_clock_budget.txt] \
+    [clock_budget $block "tree stage: after repair and legalization"]
 utl::redirectFileBegin [report_file cts_skew.txt]
 report_clock_skew
 report_clock_latency

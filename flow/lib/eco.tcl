@@ -13,6 +13,7 @@
 source flow/lib/common.tcl
 source flow/lib/stage.tcl
 source flow/lib/post_cts.tcl
+source flow/lib/clock.tcl
 source flow/lib/clock_eco.tcl
 source flow/lib/held_wires.tcl
 
@@ -29,6 +30,7 @@ set block [ord::get_db_block]
 set spef [file join $build_dir 5_2_route.spef]
 read_both_corners $spef
 read_sdc_on_parasitics [list read_both_corners $spef]
+clock_budget $block "ECO: routed database, before the ECO"
 
 proc violation_counts {} {
     set setup [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
@@ -273,6 +275,8 @@ set clean [expr {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns
 
 if {$clean} {
     puts "ECO: nothing to repair"
+    clock_budget_write [report_file eco_clock_budget.txt] \
+        [clock_budget $block "ECO: nothing to repair, routed database unchanged"]
     save_database 5_3_eco.odb
     write_timing_summary [report_file eco.txt] [list "ECO" "nothing to repair" "before" $before]
     stage_time eco $start
@@ -589,5 +593,9 @@ write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $tou
     "clock nets split or moved" [llength $clock_nets] \
     "router violations" [count_router_violations $drc_report] \
     "before" $before "after" [dict merge [violation_counts] [dict create clock_slew [clock_slew_pins $block]]]]
+
+# The port budget on the new extraction, after the leaf splits and the
+# repair; the stage fails here if it is broken.
+clock_budget_write [report_file eco_clock_budget.txt] [clock_budget $block "ECO: after the ECO, extracted"]
 
 stage_time eco $start
