@@ -252,6 +252,48 @@ proc eco_split_clock_leaves {block} {
     }
     return $changed
 }
+# A clock gate on a trunk net stays at its level. Over the target on the
+# extracted wires its slew comes from the trunk's wire, not its driver:
+# in run 42, u_context.u_gate_stored.u_icg read 74.3 ps at SS at the end of
+# 67 um of clk_regs, whose driver is already the largest clock buffer. A
+# repeater halfway along the wire drives the gate's pin alone; it adds its
+# own delay and takes off about as much of the wire's.
+set clock_eco(repeater_master) BUFx4f_ASAP7_75t_L
+proc eco_repeat_gate_pins {block} {
+    set changed {}
+    set index 0
+    foreach net [clock_eco_leaf_nets $block] {
+        if {![clock_eco_drives_buffers $net]} continue
+        set driver [clock_eco_driver $net]
+        lassign [[$driver findITerm Y] getAvgXY] - dx dy
+        foreach iterm [clock_eco_sinks $net] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [clock_eco_is_register $inst]} continue
+            if {[clock_eco_slew $iterm] <= $::clock_eco(slew_target)} continue
+            lassign [clock_eco_xy $iterm] x y
+            while {[$block findInst "eco_clock_repeater_$index"] ne "NULL"} {
+                incr index
+            }
+            set name "eco_clock_repeater_$index"
+            set dbu [$block getDbUnitsPerMicron]
+            puts [format "ECO clock slew: %s %.1f ps on trunk %s, %.0f um from its driver: repeater %s halfway" \
+                [$inst getName] [expr {[clock_eco_slew $iterm] * 1e12}] [$net getName] \
+                [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}] $name]
+            insert_buffer -buffer_cell $::clock_eco(repeater_master) -net [$net getName] \
+                -load_pins [list [clock_eco_pin $iterm]] \
+                -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
+                -buffer_name $name -net_name "${name}_net"
+            set new_net [$block findNet "${name}_net"]
+            if {$new_net eq "NULL"} {
+                error "no net ${name}_net after the repeater's insertion"
+            }
+            $new_net setSigType CLOCK
+            lappend changed $net $new_net
+        }
+    }
+    return $changed
+}
+
 proc clock_slew_pins {block} {
     set count 0
     foreach net [clock_eco_leaf_nets $block] {
@@ -295,7 +337,7 @@ global_route -start_incremental
 set gate_nets [tap_scan_out_gates $gate_moves]
 set clock_nets {}
 if {[dict get $before clock_slew] > 0} {
-    set clock_nets [lsort -unique [eco_split_clock_leaves $block]]
+    set clock_nets [lsort -unique [concat [eco_repeat_gate_pins $block] [eco_split_clock_leaves $block]]]
 }
 if {[dict get $before slew] > 0 || [dict get $before cap] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
