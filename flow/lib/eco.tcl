@@ -271,10 +271,8 @@ proc eco_repeat_gate_pins {block} {
             if {[[$inst getMaster] isBlock] || [clock_eco_is_register $inst]} continue
             if {[clock_eco_slew $iterm] <= $::clock_eco(slew_target)} continue
             lassign [clock_eco_xy $iterm] x y
-            while {[$block findInst "eco_clock_repeater_$index"] ne "NULL"} {
-                incr index
-            }
             set name "eco_clock_repeater_$index"
+            incr index
             set dbu [$block getDbUnitsPerMicron]
             puts [format "ECO clock slew: %s %.1f ps on trunk %s, %.0f um from its driver: repeater %s halfway" \
                 [$inst getName] [expr {[clock_eco_slew $iterm] * 1e12}] [$net getName] \
@@ -283,9 +281,11 @@ proc eco_repeat_gate_pins {block} {
                 -load_pins [list [clock_eco_pin $iterm]] \
                 -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
                 -buffer_name $name -net_name "${name}_net"
-            set new_net [$block findNet "${name}_net"]
-            if {$new_net eq "NULL"} {
-                error "no net ${name}_net after the repeater's insertion"
+            # insert_buffer appends a number to both names, so the new net
+            # is found from the gate's pin.
+            set new_net [$iterm getNet]
+            if {$new_net eq "NULL" || $new_net eq $net} {
+                error "no repeater in front of [$inst getName] after insert_buffer"
             }
             $new_net setSigType CLOCK
             lappend changed $net $new_net
