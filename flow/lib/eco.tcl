@@ -467,6 +467,47 @@ proc marker_nets {block report} {
     return $nets
 }
 
+# Held nets whose guides reach a marker's box, widened by halo (um), on the
+# marker's layer or the ones next to it. Used when no marker names a held
+# net: revision A's second round of run 44 left one M4 short that named
+# none, and the stage fell back to the route of the whole block.
+proc nets_near_markers {block report halo} {
+    set input [open $report]
+    set text [read $input]
+    close $input
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach {- x1 y1 x2 y2 layer} [regexp -all -inline -line \
+            {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+        set level [[$tech findLayer $layer] getRoutingLevel]
+        lappend boxes [list [expr {round(($x1 - $halo) * $dbu)}] [expr {round(($y1 - $halo) * $dbu)}] \
+            [expr {round(($x2 + $halo) * $dbu)}] [expr {round(($y2 + $halo) * $dbu)}] $level]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set level [[$guide getLayer] getRoutingLevel]
+            set near 0
+            foreach marker $boxes {
+                lassign $marker mx1 my1 mx2 my2 mlevel
+                if {abs($level - $mlevel) <= 1 && [$box xMin] <= $mx2 && [$box xMax] >= $mx1
+                        && [$box yMin] <= $my2 && [$box yMax] >= $my1} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
 # The held route, in rounds; returns 1 when every changed net has its new
 # wire and the route left no marker, else 0. A held wire cannot move, so a
 # changed net that finds no clean way leaves a marker against it: revision
@@ -519,17 +560,27 @@ proc held_route {block drc_report} {
             puts "ECO: held route wires of [llength $names] nets copied back"
             return 1
         }
-        set freed {}
+        file copy -force $drc_report [file join $held_dir markers_$round.rpt]
+        set held {}
         foreach net [marker_nets $block $drc_report] {
             if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            lappend held $net
+        }
+        set reason "named by the markers"
+        if {![llength $held]} {
+            set held [nets_near_markers $block $drc_report 0.5]
+            set reason "with guides at the markers, which name no held net"
+        }
+        if {![llength $held]} {
+            puts "ECO: no held net at the markers"
+            return 0
+        }
+        set freed {}
+        foreach net $held {
             odb::dbWire_destroy [$net getWire]
             lappend freed [$net getName]
         }
-        if {![llength $freed]} {
-            puts "ECO: the markers name no held net"
-            return 0
-        }
-        puts "ECO: wires of [llength $freed] held nets named by the markers removed: [join $freed {, }]"
+        puts "ECO: wires of [llength $freed] held nets $reason removed: [join $freed {, }]"
     }
     return 0
 }

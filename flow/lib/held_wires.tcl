@@ -46,12 +46,14 @@ proc held_wire_ops {wire} {
             }
             10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
             11 {
-                # A non-default rule follows its path.
+                # A non-default rule follows its path. The decoder gives the
+                # rule's layer part, which is written by the rule's name.
                 set last [lindex $ops end]
                 if {[lindex $last 0] ne "path"} {
                     error "held wires: net [[$wire getNet] getName]: rule not after a path"
                 }
-                lset ops end [list path [lindex $last 1] [lindex $last 2] [[$decoder getRule] getName]]
+                set rule [[$decoder getRule] getNonDefaultRule]
+                lset ops end [list path [lindex $last 1] [lindex $last 2] [$rule getName]]
             }
             12 { break }
             default {
@@ -142,7 +144,11 @@ proc held_wires_read {path} {
                         if {$rule eq "NULL"} {
                             error "held wires: net $name: no rule [lindex $op 3]"
                         }
-                        $encoder newPath $layer [lindex $op 2] $rule
+                        set layer_rule [$rule getLayerRule $layer]
+                        if {$layer_rule eq "NULL"} {
+                            error "held wires: net $name: rule [lindex $op 3] has no part on [lindex $op 1]"
+                        }
+                        $encoder newPath $layer [lindex $op 2] $layer_rule
                     } else {
                         $encoder newPath $layer [lindex $op 2]
                     }
