@@ -287,7 +287,12 @@ proc eco_repeat_gate_pins {block} {
             if {$new_net eq "NULL" || $new_net eq $net} {
                 error "no repeater in front of [$inst getName] after insert_buffer"
             }
+            # The new net takes the trunk's double-spacing rule from
+            # insert_buffer. Over its one pin it only narrows the held
+            # route's way: with it, revision A's repeater net of run 45
+            # kept a short against VDD through two rounds.
             $new_net setSigType CLOCK
+            $new_net setNonDefaultRule NULL
             lappend changed $net $new_net
         }
     }
