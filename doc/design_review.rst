@@ -176,11 +176,17 @@ table with the failing case that it answers.
      - After the tree, a late gated branch takes its clock from an
        earlier net of the ungated tree and an early one gets a delay
        buffer, single registers left on trunk nets move to a leaf of
-       their own gate, and port registers outside the window move to a
-       nearer leaf of their gate or get a delay buffer. Every register
-       keeps the clock gate that it had, so the gating is unchanged.
+       their own gate that stands within 30 ps of the mean, and port
+       registers outside the window move to a nearer leaf of their gate
+       or get a delay buffer. A clock gate's pin stays on its trunk,
+       whose driver is sized up if the pin's slew is over the target.
+       Every register keeps the clock gate that it had, so the gating
+       is unchanged. The tree stage and the ECO measure each link's port
+       registers against the mean after each clock edit and stop above
+       50 ps.
      - Sign-off clocks check (port skew, clock-pin slew) and hold at
-       every corner
+       every corner, the tree stage's port budget report and its bad
+       case (``make clock-budget-bad``)
    * - IR-3
      - The stacked 256 x 64 macros abut, and the lower one's M4
        obstruction, counted as wide metal, stands 48 nm from the wire

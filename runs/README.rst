@@ -129,11 +129,29 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 38    B         ECO, stopped        --         --          --         --        1      --          make signoff (699d713)
 39    A         final, sign-off     1.1        --          2.3        --        0      --          signoff run (699d713), FAIL
 40    B         held route, copy    --         --          --         --        1      --          held_route.tcl on run 38's input
+41    A         placement           19.2       0.0         10.0       --        --     --          make REV=vxr_a place (888fbab)
+41    B         placement           20.5       0.0         9.9        --        --     --          make REV=vxr_b place (888fbab)
+41    A         tree, old repair    6.8        0.0         -0.2       --        --     --          make REV=vxr_a cts (888fbab)
+41    A         tree                9.2        0.0         4.3        --        --     --          make REV=vxr_a cts (65ca0b3)
+42    B         tree                15.6       0.0         4.0        --        --     --          make signoff (65ca0b3)
+42    A         global route        20.1       0.0         14.9       0         --     40,767      make signoff (65ca0b3)
+42    B         global route        18.7       0.0         14.9       0         --     40,829      make signoff (65ca0b3)
+42    A         detailed route      -12.2      -12.2       -6.6       --        0      40,767      make signoff (65ca0b3)
+42    A         ECO, stopped        --         --          --         --        --     --          make signoff (65ca0b3)
+43    A         ECO, stopped        --         --          --         --        --     --          make signoff (db1b7c2)
+43    B         detailed route      -15.4      -26.8       3.6        --        0      40,829      make signoff (db1b7c2)
+44    A         ECO, stopped        --         --          --         --        --     --          make REV=vxr_a final (4e69468)
+44    B         ECO, stopped        --         --          --         --        --     --          make REV=vxr_b final (4e69468)
+45    A         ECO, stopped        --         --          --         --        1      --          make REV=vxr_a final (a145016)
+45    B         ECO, held route     1.2        0.0         4.6        --        0      40,832      make REV=vxr_b final (a145016)
+46    A, B      estimate study      --         --          --         --        --     --          scripts/wire_calibration.tcl
+47    A         ECO, failed         -0.5 (d)   -0.5 (d)    -13.9 (d)  --        0      40,771      make REV=vxr_a final (c1e5af0)
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
 margin, before legalization. (b) The first route, before repair. (c) The
-ECO stage's figure before its repair.
+ECO stage's figure before its repair. (d) The ECO stage's figure on its new
+extraction, after which its port-budget check stopped it.
 
 Run 2 stopped in the tree builder (record 02). Run 3 stopped in hold repair
 at its buffer limit (record 04). Runs 5 and 6 stopped at global route
@@ -272,6 +290,18 @@ against 50 ps, the 192 registers behind the ingress input gate), with
 setup +1.1 ps and hold +2.3 ps passing. Run 40 repeated revision B's
 second held-route round of run 38 on a scratch copy: the same single
 marker, on a clock net whose escaped name the ECO stage did not find.
+Run 41 began on a new machine with an empty build folder and built both
+revisions to placement at commit 888fbab, then ran revision A's tree
+stage with the old clock-slew repair (888fbab, in a work tree of its own)
+and with the new one (record 23). Runs 42 to 45 and 47 are ``make
+signoff`` and the ECO and final stages on a fresh clone, at the commits
+named, as the ECO was mended (record 23). Run 42's ECO of A was stopped
+by hand, run 43's stopped on the repeater's net name, run 44's A fell back
+to a route of the whole block, which was stopped, and B stopped on a
+non-default rule; run 45's A was stopped in its third held round (its DRC
+column is that round's marker). Run 46 is a study on the databases of
+runs 42 and 43 (record 24). Run 47's A passed its held route and then
+failed its own port-budget check.
 
 2. Records
 ==========
@@ -300,6 +330,8 @@ The runs that decided something have a record of their own:
 - 20_held_eco_route.rst: runs 32 to 34, the ECO's changed nets routed with every other wire held, both revisions to SIGNOFF PASS, and a clean checkout to global route.
 - 21_clean_signoff.rst: runs 35 to 37, ``make signoff`` from a clean checkout, timed, both revisions to SIGNOFF PASS, release 1.1; the tree's mirroring step does not repeat exactly.
 - 22_repeatable_tree.rst: runs 38 to 40, the mirroring step left out, placement and tree repeated byte for byte, revision A's sign-off, and revision B's ECO route.
+- 23_tree_port_budget.rst: runs 41 to 47, clock gates kept on their trunk in the tree stage, the port budget measured after each clock edit, and the ECO's repeaters, held route and non-default rules.
+- 24_wire_estimate.rst: run 46, the global-route estimate against the extracted wires of the worst paths, and a calibration of the layer values that was not taken.
 
 3. Report excerpts
 ==================
