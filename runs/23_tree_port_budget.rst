@@ -271,3 +271,55 @@ repeater's input must be taken from an earlier net of the trunk, as the
 tree stage's branch balance does for late branches, or the trunk itself
 must be moved to a layer whose resistance matches the tree stage's
 estimate. Neither is done yet.
+
+7. Revision B's ECO repeated, and its sign-off (run 48)
+=======================================================
+
+Revision B's ECO of run 47 repeated run 45's rounds (11 markers, then
+one, then none) and figures (71 nets rerouted, setup +1.2 ps at SS, hold
++4.6 ps at FF). Its database came out equal to run 45's byte for byte:
+the final stage's stamp, which hashes the ECO database's content, did not
+change, so ``make REV=vxr_b final feeds`` had nothing to do. Both ECO runs
+took B's held route through the same code, since B has no repeater. This
+is the first repeat of an ECO stage, from the same routed database.
+
+Run 48 is ``signoff run signoff/vxr_b.toml --record -j 7`` on that final
+database, in the clone at commit c1e5af0 (1,287 s, 10.1 GB), with ``make
+REV=vxr_b own-checks`` beside it (709 s, 3.4 GB). It gave **SIGNOFF PASS**
+(27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and
+record not applicable), and the own checks passed, each beside its bad
+case, ``clock-budget-bad`` among them. Its figures are given in the
+following table (sign-off's extraction; SRAM paths, IR and power on the
+typical-only SRAM view, so estimates).
+
+===================================  ==================  ==================
+Figure                               B, run 35           B, run 48
+===================================  ==================  ==================
+Setup at SS                          +5.0 ps             +1.2 ps
+Hold at SS, TT, FF                   +8.3, +6.5, +2.7    +8.8, +8.4, +4.6
+Clock-pin slew at TT (limit 60 ps)   45.5 ps             39.8 ps
+Port-register skew SS, TT, FF        31.1 ps at SS       45.2, 32.7, 26.3
+IR drop VDD, power                   2.19%, 187.0 mW     2.19%, 187.1 mW
+===================================  ==================  ==================
+
+The ingress gates that the flow read at 56.7 to 58.6 ps at SS are under
+sign-off's worst clock-pin slew at TT, 39.8 ps (``copy_first_reg``), so
+the flow's SS figure overstates those pins by a third or more. Whether
+revision A's gate, at 74.3 ps in the flow, would pass sign-off without a
+repeater was not tried. Its setup margin at SS (+1.2 ps) is thinner than
+release 1.1's, and its output-link port registers stand 45.2 ps from the
+mean against 50 ps. ``runs/signoff.csv`` in the clone took revision B's
+figures of this run; the committed file keeps release 1.1's, since no
+release was made of this layout.
+
+8. What was not done
+====================
+
+- Revision A has no final database of the head's flow: its ECO fails on
+  the port budget with the repeaters (section 6). The head is therefore
+  not signed off, and no release was made of it.
+- One ``make signoff`` from a clean checkout of the head has not been run;
+  the stages were built in pieces (runs 41 to 47), each from the stamps'
+  inputs of its commit.
+- The tree stage's port-skew repair still looks its delay buffer's net up
+  by a name that ``insert_buffer`` changes (section 4).

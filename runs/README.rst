@@ -146,6 +146,8 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 45    B         ECO, held route     1.2        0.0         4.6        --        0      40,832      make REV=vxr_b final (a145016)
 46    A, B      estimate study      --         --          --         --        --     --          scripts/wire_calibration.tcl
 47    A         ECO, failed         -0.5 (d)   -0.5 (d)    -13.9 (d)  --        0      40,771      make REV=vxr_a final (c1e5af0)
+47    B         ECO, held route     1.2        0.0         4.6        --        0      40,832      make REV=vxr_b final (c1e5af0)
+48    B         final, sign-off     1.2        --          4.6        --        0      --          signoff run --record (c1e5af0)
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -301,7 +303,9 @@ to a route of the whole block, which was stopped, and B stopped on a
 non-default rule; run 45's A was stopped in its third held round (its DRC
 column is that round's marker). Run 46 is a study on the databases of
 runs 42 and 43 (record 24). Run 47's A passed its held route and then
-failed its own port-budget check.
+failed its own port-budget check; run 47's B repeated run 45's database
+byte for byte. Run 48 is revision B's sign-off at commit c1e5af0: SIGNOFF
+PASS, with sign-off's worst at SS (setup) and FF (hold).
 
 2. Records
 ==========

@@ -28,21 +28,33 @@ layouts of the same design. What is still open is
 listed under "Open": above all, the SRAM clock lead at FF is below the
 design plan's figure on both revisions.
 
-The flow at the head of this repository differs from release 1.1 in two
-places. The mirroring step after placement and after the tree is left out,
-since after the tree it did not repeat, and with that both revisions'
-placement and tree databases came out equal byte for byte in two runs
-(run 38, record runs/22_repeatable_tree.rst). The ECO's held
-route now finds nets with escaped names in the router's markers. This flow
-has not yet been taken through `make signoff` to the end. In run 38,
-revision A's layout of it reached its final database, and sign-off of it
-(run 39) gave **SIGNOFF FAIL** on port-register skew alone (122.5 ps
-against 50 ps): the tree stage's clock-slew repair moved the clock pin of
-the ingress input gate from the trunk down to a register leaf, so its 192
-registers are clocked about 110 ps late. Revision B's ECO fell back to a
-route of the whole block, which was stopped for time. Release 1.1 is
-therefore still the signed-off release, and the repair of the tree stage
-is open.
+The flow at the head of this repository differs from release 1.1's and
+is **not signed off**. Release 1.1 is therefore still the signed-off
+release. The head leaves out the mirroring step after placement and after
+the tree, which did not repeat (record runs/22_repeatable_tree.rst). Its
+tree stage keeps a clock gate's pin on its trunk when the pin's slew is
+over the target, where release 1.1's flow could move it onto a register
+leaf (which failed revision A's port-register skew at 122.5 ps in run 39),
+and it measures each link's port registers against the mean after every
+clock edit and stops above 50 ps. On revision A's placement the widest
+port register now stands 20.5 ps from the mean after the tree, against
+112.5 ps with the old repair (run 41, record
+runs/23_tree_port_budget.rst). The ECO's held route now copies back wires
+with a non-default rule and frees the nets near a marker that names no
+held net.
+
+The ECO still fails on revision A. Its extracted trunk put 74.3 ps of
+slew at SS on the clock pin of `u_context.u_gate_stored.u_icg`, over the
+ECO's 55 ps target (sign-off's limit is 60 ps at TT), and the repeater that the ECO puts halfway
+along the trunk added 24 to 35 ps to that gate's branch and another's, so
+the ECO's own port-budget check stopped it at 60.4 ps (run 47). Revision
+B's layout of the head went through its ECO (setup +1.2 ps at SS, hold
++4.6 ps at FF, flow extraction, runs 45 and 47), and sign-off of its
+final database gave **SIGNOFF PASS** on revision B, with setup +1.2 ps at
+SS, hold +4.6 ps at FF, clock-pin slew 39.8 ps at TT and port-register
+skew 45.2 ps at SS, and B's own checks passed (run 48, record
+runs/23_tree_port_budget.rst, section 7). Revision A's ECO must keep the
+gate's branch latency before the head can be signed off and released.
 
 ## Release 1.1
 
@@ -145,34 +157,39 @@ lower (34.1 ps on A in runs 19 and 21, 38.4 ps on B in run 27).
 - The SRAM clock lead at FF, below the plan's 50 ps on both revisions
   (A 43.8 ps, B 46.2 ps, run 35), and the balance of the gated branches
   against it.
-- Release 1.1's flow does not repeat its layout exactly: its mirroring
-  step after the tree turned one flop differently on revision A in run 35
-  than in run 27 (record runs/21_clean_signoff.rst, section 2). The head's
-  flow leaves the step out, and its placement and tree repeat (record
-  runs/22_repeatable_tree.rst); the stages after the tree have not been
-  repeated with it from a clean checkout, and it is not yet signed off on
-  either revision.
-- Revision B's ECO in run 38 fell back to a route of the whole block,
-  because the held route's marker named a clock net by an escaped name
-  that the stage did not find. The stage is mended and shown to name the
-  net on that marker, but B's ECO has not been run again.
-- The tree stage's clock-slew repair can move a clock gate's pin from the
-  trunk to a register leaf and make its registers late; with the head's
-  flow this failed revision A's port-register skew (run 39, record
-  runs/22_repeatable_tree.rst, section 3). The repair is not yet mended.
+- The head's layouts were built in pieces from an empty build folder
+  (runs 41 to 47), the ECO stage three times over as it was mended; every
+  stage's stamp matches the head's files, but one `make signoff` from a
+  clean checkout of the head has not been run, and the ECO stage's repeat
+  is not shown (record runs/23_tree_port_budget.rst).
+- The global-route estimate stands 30 to 40 ps above the routed setup
+  slack at SS and up to 20 ps above the routed hold at FF. A fit of the
+  layer values to the extracted wires of the worst paths did not bring it
+  within 10 ps and is not in the flow (record runs/24_wire_estimate.rst).
+- The SPEF reader drops the wires of nets named after their driving
+  instance, among them the 20 delay-chain nets of the SRAM clock branch,
+  so the flow times them with no wire (record runs/24_wire_estimate.rst,
+  section 4). Whether sign-off's timing is affected was not checked.
+- Clock gates that are the only loads of a net and are all over the ECO's
+  55 ps target are neither split nor given a repeater: revision B's ingress
+  gates on `delaynet_7_core_clk` read 56.7 to 58.6 ps at SS in the flow,
+  though sign-off's worst clock pin at TT was 39.8 ps (run 48). The ECO's
+  slew target at SS and sign-off's TT figure are not yet related on such
+  pins.
+- Revision B's output-link port registers stand 45.2 ps from the mean at
+  SS after the ECO (limit 50 ps; sign-off and flow agree, run 48), 18 ps
+  more than the tree stage's estimate.
 - Margins are thin: setup +5.5 ps (A) and +5.0 ps (B) at SS, hold +2.0 ps
   at SS on A and +2.7 ps at FF on B (run 35).
-- The calibration of the global-route parasitic estimate against the
-  extracted wires.
 - Per-revision clock and ECO files: the revisions share every tree and ECO
   setting, so each revision has only its floorplan file (flow/vxr_a/,
   flow/vxr_b/); a per-revision clock or ECO file would hold nothing of its
   own.
-- The held route has been run on six ECOs. Those of runs 32 and 35 and
-  revision A's of run 38 were clean in their second round; revision B's of
-  run 38 left one marker (see above). A larger ECO may use all three rounds and then fall
-  back to the route of the whole block (about 100 minutes and 30 GB a
-  revision).
+- The held route has run in twelve ECOs. Revision B's of runs 45 and 47
+  needed all three rounds, and revision A's of run 44 fell back to the
+  route of the whole block (about 100 minutes and 30 GB a revision), which
+  was stopped. Two held routes side by side left 2 GB of the machine's
+  memory free (run 44).
 
 ## Turnaround
 
@@ -238,6 +255,7 @@ a bad case that it must reject). Other targets:
 | `make views REV=...` | Hand-off views (GDS, DEF, LEF, Liberty at SS and FF, netlists, SPEF, SDC) with their read-back checks |
 | `make pins` | West, east and north pins of B against A (runs/pins_a_b.txt) |
 | `make clock-figures REV=...` | Register clock arrival and SRAM lead of the routed tree (a report, after `make views`) |
+| `make clock-budget-bad REV=...` | The tree stage's port budget on its database, and on a copy with a gate moved onto a register leaf, which it must reject |
 
 Each own check has a `-bad` target that runs it on a damaged copy, which
 it must reject; `make own-checks REV=...` runs them all for one revision.
