@@ -253,48 +253,92 @@ proc eco_split_clock_leaves {block} {
     return $changed
 }
 # A clock gate on a trunk net stays at its level. Over the target on the
-# extracted wires its slew comes from the trunk's wire, not its driver:
-# in run 42, u_context.u_gate_stored.u_icg read 74.3 ps at SS at the end of
-# 67 um of clk_regs, whose driver is already the largest clock buffer. A
-# repeater halfway along the wire drives the gate's pin alone; it adds its
-# own delay and takes off about as much of the wire's.
-set clock_eco(repeater_master) BUFx4f_ASAP7_75t_L
-proc eco_repeat_gate_pins {block} {
+# extracted wires its slew comes from the trunk's wire, not its driver: in
+# run 42, u_context.u_gate_stored.u_icg read 74.3 ps at SS at the end of
+# 73 um of clk_regs, whose driver is already the largest clock buffer. A
+# repeater halfway along that wire (run 47) mended the slew but added 24 to
+# 35 ps to the gate's branch, since the wire that it halved had given the
+# pin a slow edge but little delay, and the port budget broke (60.4 ps).
+# The gate's clock pin moves instead to another net of the ungated trunk,
+# as the tree stage's branch balance moves a late branch: one whose driver
+# is within reach of the pin, that is not a leaf of registers or SRAMs nor
+# below the gate, and whose arrival (driver's output at SS on the extracted
+# wires, then Elmore on M5 for the distance) is earlier than the pin's
+# present arrival and nearest to the arrival that puts the gate's branch on
+# the register mean. The branch so moves towards the mean, never away from
+# it, and the pin hangs on a short wire of a large buffer. A gate with no
+# such net within reach is left as it is and named in the log.
+set clock_eco(tap_reach_um) 40.0
+proc eco_tap_gate_pins {block} {
     set changed {}
-    set index 0
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_net [[$block findBTerm clk] getNet]
+    set offsets [branch_offsets $block [clock_eco_free_root $block]]
+    set resistance  19.3
+    set capacitance 0.172e-15
+    # The trunk's nets that a gate may hang on, with the driver's arrival.
+    set candidates {}
+    foreach item [ungated_tree_nets $clock_net] {
+        lassign $item net driver
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                set leaf 1
+                break
+            }
+        }
+        if {$leaf} continue
+        set arrival [pin_arrival [sta_pin $driver] slow]
+        if {$arrival eq ""} continue
+        lappend candidates [list $net $arrival {*}[iterm_xy $driver]]
+    }
+    set moves {}
     foreach net [clock_eco_leaf_nets $block] {
         if {![clock_eco_drives_buffers $net]} continue
-        set driver [clock_eco_driver $net]
-        lassign [[$driver findITerm Y] getAvgXY] - dx dy
         foreach iterm [clock_eco_sinks $net] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock] || [clock_eco_is_register $inst]} continue
-            if {[clock_eco_slew $iterm] <= $::clock_eco(slew_target)} continue
-            lassign [clock_eco_xy $iterm] x y
-            set name "eco_clock_repeater_$index"
-            incr index
-            set dbu [$block getDbUnitsPerMicron]
-            puts [format "ECO clock slew: %s %.1f ps on trunk %s, %.0f um from its driver: repeater %s halfway" \
-                [$inst getName] [expr {[clock_eco_slew $iterm] * 1e12}] [$net getName] \
-                [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}] $name]
-            insert_buffer -buffer_cell $::clock_eco(repeater_master) -net [$net getName] \
-                -load_pins [list [clock_eco_pin $iterm]] \
-                -location [list [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}]] \
-                -buffer_name $name -net_name "${name}_net"
-            # insert_buffer appends a number to both names, so the new net
-            # is found from the gate's pin.
-            set new_net [$iterm getNet]
-            if {$new_net eq "NULL" || $new_net eq $net} {
-                error "no repeater in front of [$inst getName] after insert_buffer"
+            set slew [clock_eco_slew $iterm]
+            if {$slew <= $::clock_eco(slew_target)} continue
+            set arrival [clock_eco_arrival $iterm]
+            set root [$inst getName]
+            set offset [expr {[dict exists $offsets $root] ? [dict get $offsets $root slow] : 0.0}]
+            set target [expr {$arrival - $offset}]
+            lassign [iterm_xy $iterm] px py
+            set below [nets_below $inst]
+            set best ""
+            foreach candidate $candidates {
+                lassign $candidate tap tap_arrival x y
+                if {$tap eq $net || [dict exists $below [$tap getName]]} continue
+                set length [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+                if {$length > $::clock_eco(tap_reach_um)} continue
+                set estimate [expr {$tap_arrival + 0.5 * $resistance * $capacitance * $length * $length}]
+                if {$estimate >= $arrival} continue
+                set error [expr {abs($estimate - $target)}]
+                if {$best eq "" || $error < [lindex $best 1]} {
+                    set best [list $tap $error $estimate $length]
+                }
             }
-            # The new net takes the trunk's double-spacing rule from
-            # insert_buffer. Over its one pin it only narrows the held
-            # route's way: with it, revision A's repeater net of run 45
-            # kept a short against VDD through two rounds.
-            $new_net setSigType CLOCK
-            $new_net setNonDefaultRule NULL
-            lappend changed $net $new_net
+            if {$best eq ""} {
+                puts [format "ECO clock slew: %s %.1f ps on trunk %s: no earlier trunk net within %.0f um, left" \
+                    $root [expr {$slew * 1e12}] [$net getName] $::clock_eco(tap_reach_um)]
+                continue
+            }
+            lassign $best tap - estimate length
+            puts [format "ECO clock slew: %s %.1f ps on trunk %s (arrival %.1f ps, branch %+.1f ps at SS): to %s, %.0f um away, estimate %.1f ps" \
+                $root [expr {$slew * 1e12}] [$net getName] [expr {$arrival * 1e12}] [expr {$offset * 1e12}] \
+                [$tap getName] $length [expr {$estimate * 1e12}]]
+            lappend moves [list $iterm $net $tap]
         }
+    }
+    # Moved after every choice, so that each is made on the same timing.
+    foreach move $moves {
+        lassign $move iterm net tap
+        $iterm disconnect
+        $iterm connect $tap
+        lappend changed $net $tap
     }
     return $changed
 }
@@ -342,7 +386,7 @@ global_route -start_incremental
 set gate_nets [tap_scan_out_gates $gate_moves]
 set clock_nets {}
 if {[dict get $before clock_slew] > 0} {
-    set clock_nets [lsort -unique [concat [eco_repeat_gate_pins $block] [eco_split_clock_leaves $block]]]
+    set clock_nets [lsort -unique [concat [eco_tap_gate_pins $block] [eco_split_clock_leaves $block]]]
 }
 if {[dict get $before slew] > 0 || [dict get $before cap] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
