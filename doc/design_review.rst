@@ -98,10 +98,16 @@ figures are in the run records.
        need 63 ps. A 60 ps clock offset at SS leaves about 20 ps at FF,
        short of an LVT flop's clock-to-output.
      - Medium
-     - The SRAM branch arrives at least 50 ps early at FF, and inputs
-       driven from a register beside a macro get a hold buffer.
-     - Hold at FF on SRAM pins after the clock tree, with the count of
-       hold buffers
+     - The SRAM branch arrives early at FF by at least the lead that
+       the SRAM inputs need, derived from sign-off's worst SRAM-input
+       hold slack at FF (design plan, section on the clock tree: 30.8 ps
+       on A and 26.5 ps on B, against routed least leads of 46.9 and
+       44.6 ps, run 49), and inputs driven from a register beside a
+       macro get a hold buffer (379 on A, 382 on B).
+     - Sign-off hold at FF on every SRAM input, and the table of each
+       SRAM's lead, worst input hold slack and hold buffers
+       (``scripts/sram_lead_need.py``, runs/vxr_a_sram_lead.txt and
+       runs/vxr_b_sram_lead.txt); estimates on the typical-only view
    * - DR-11
      - 40,000 um^2 over A's whole core is 43.8%, not 46%, and B reads
        51.8%.
@@ -179,7 +185,10 @@ table with the failing case that it answers.
        their own gate that stands within 30 ps of the mean, and port
        registers outside the window move to a nearer leaf of their gate
        or get a delay buffer. A clock gate's pin stays on its trunk,
-       whose driver is sized up if the pin's slew is over the target.
+       whose driver is sized up if the pin's slew is over the target;
+       after routing, a gate's pin over the ECO's target moves to an
+       earlier net of the ungated trunk within 40 um, as the branch
+       balance moves a late branch, never to a register leaf.
        Every register keeps the clock gate that it had, so the gating
        is unchanged. The tree stage and the ECO measure each link's port
        registers against the mean after each clock edit and stop above

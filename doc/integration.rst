@@ -15,15 +15,16 @@ Divider-VXR interface and registers document, and the floorplan and
 clocking in the Divider-VXR design plan.
 
 Every measured figure below names the run that gave it; the run table is
-runs/README.rst. These notes describe release 1.1 (commit e0e452f). Its
+runs/README.rst. These notes describe release 1.2 (commit d99a5d1). Its
 final databases were built by one ``make signoff`` from a clean checkout
-of commit 4325ad2 (run 35), which also signed both revisions off
+of commit d64e61d (run 49), which also signed both revisions off
 (``signoff run signoff/REV.toml --record``) and ran the project's own
 checks (floorplan, scan shift, spare cells, Vt mix, views, pins and clock
-figures) on them. The release run (``--release``, run 37) gave SIGNOFF
-PASS on the same databases. The figures below are those of run 35 unless
-a row says otherwise. Release 1.0 (commit b3d37b2, runs 28 to 31) was
-built on earlier layouts of the same netlist, outlines, pins and grid.
+figures) on them. The release run (``--release``, run 50) gave SIGNOFF
+PASS on the same databases. The figures below are those of run 49 unless
+a row says otherwise. Releases 1.0 (commit b3d37b2) and 1.1 (commit
+e0e452f) were built on earlier layouts of the same netlist, outlines,
+pins and grid.
 
 1. Outline and keep-out
 =======================
@@ -33,7 +34,7 @@ and east pins. Revision B is 40.23 um lower. The outlines are given in
 the following table, as read from the final databases.
 
 ============================  ========================  ========================
-Item                          Revision A (run 35)       Revision B (run 35)
+Item                          Revision A (run 49)       Revision B (run 49)
 ============================  ========================  ========================
 Die (um)                      0, 0 to 341.28, 262.44    0, 0 to 341.28, 222.21
 Die area (um^2)               89,565.5                  75,835.8
@@ -41,11 +42,11 @@ Core (um)                     2.16, 2.16 to 339.12,     2.16, 2.16 to 339.12,
                               260.28                    220.05
 Core area (um^2)              86,976.1                  73,420.2
 Keep-out (um)                 0, 0 to 85.32, 52.65      0, 0 to 85.32, 52.65
-Whole-core utilization        46.94%                    55.56%
+Whole-core utilization        46.88%                    55.61%
 ============================  ========================  ========================
 
 The whole-core utilization counts standard cells, taps and macros over
-the core (``make check-floorplan-final`` on the final databases, run 35).
+the core (``make check-floorplan-final`` on the final databases, run 49).
 The same check gives the specification's starting utilization, the
 synthesized cells and the macros over the core outside the keep-out,
 46.01% in A and 55.03% in B.
@@ -65,7 +66,7 @@ Every pin is a rectangle at the die edge. West and east pins sit on M4
 tracks (0.012 + 0.048 k um) and north pins on M5 tracks. West and east
 pins have the same coordinates in both revisions. North pins keep their
 x and move with the north edge. The sides are summarized in the
-following table (final databases of run 35; ``make pins``
+following table (final databases of run 49; ``make pins``
 writes the full list to runs/pins_a_b.txt).
 
 =======  =====  ======  ===================  ======================================
@@ -146,32 +147,37 @@ One clock tree is rooted at ``clk``. The SRAM clock pins hang on their
 own branch ahead of the registers, so that the SRAMs, whose outputs are
 late, are clocked early. The routed trees' figures are given in the
 following table. Arrival and spread are measured on the final databases
-with the SPEF of the views (``make clock-figures``, run 35; copies in
+with the SPEF of the views (``make clock-figures``, run 49; copies in
 runs/vxr_a_clock_final.txt and runs/vxr_b_clock_final.txt), and the
-port-register skew and clock-pin slew are sign-off's (run 35). The SRAM
+port-register skew and clock-pin slew are sign-off's (run 49). The SRAM
 lead is the mean register arrival less an SRAM clock pin's arrival; the
-design plan asks for at least 50 ps at FF.
+design plan asks for at least the lead that the SRAM inputs need, which
+it derives from sign-off's hold slack on those inputs.
 
 =========================================  ===========  ===========
-Figure (run 35)                            A            B
+Figure (run 49)                            A            B
 =========================================  ===========  ===========
-Register mean clock arrival, SS (ps)       422.1        404.2
-Register mean clock arrival, FF (ps)       257.4        247.5
-Register arrival spread, SS (ps)           171.8        188.5
-Register arrival spread, FF (ps)           101.2        115.5
-Least SRAM lead, SS (ps)                   63.0         66.9
-Least SRAM lead, FF (ps)                   43.8         46.2
-Port-register skew, func, SS (ps)          35.5         31.1
-Clock-pin slew, TT (ps), limit 60          48.5         45.5
+Register mean clock arrival, SS (ps)       410.5        411.4
+Register mean clock arrival, FF (ps)       250.9        251.1
+Register arrival spread, SS (ps)           104.9        113.7
+Register arrival spread, FF (ps)           69.4         77.8
+Least SRAM lead, SS (ps)                   63.5         62.6
+Least SRAM lead, FF (ps)                   46.9         44.6
+Lead the SRAM inputs need, FF (ps)         30.8         26.5
+Port-register skew, func, SS (ps)          26.8         45.2
+Clock-pin slew, TT (ps), limit 60          46.2         39.8
 =========================================  ===========  ===========
 
 The SRAM lead figures rest on the SRAMs' typical-only view (section 10).
-The tree stage's own estimate before routing (reports/cts.txt) read the
-least lead at FF lower than the routed tree gives, 38.4 ps on B in run 27.
-The least lead at FF is below the plan's 50 ps on both revisions (43.8 ps
-on A, 46.2 ps on B). Sign-off sets no limit on the lead, and timing into
-and out of the SRAMs passes on both revisions (section 4.3), but the
-plan's figure is not met.
+The lead that the SRAM inputs need is each SRAM's lead less sign-off's
+worst hold slack on its inputs at FF, the largest over the SRAMs
+(``scripts/sram_lead_need.py``; runs/vxr_a_sram_lead.txt and
+runs/vxr_b_sram_lead.txt). It counts with the 379 (A) and 382 (B) hold
+buffers in front of SRAM inputs, nearly all on the write data of the
+replicator's record SRAMs, which set the need on both revisions. The
+routed leads cover it by 16.1 ps (A) and 18.1 ps (B). Sign-off sets no
+limit on the lead; timing into and out of the SRAMs passes on both
+revisions (section 4.3).
 
 ``rst_n`` is an asynchronous, active-low input. It reaches only the
 first stage of a two-flop synchronizer (``u_reset_sync``), and every
@@ -248,33 +254,38 @@ mode.
 4.3 Status
 ----------
 
-Both revisions are signed off: SIGNOFF PASS on A and on B in run 35
-(``make signoff`` from a clean checkout of commit 4325ad2), and again in
-the release run (``--release``, run 37) at release 1.1, commit e0e452f.
-The timing figures of run 35 are given in the following table, worst over
+Both revisions are signed off: SIGNOFF PASS on A and on B in run 49
+(``make signoff`` from a clean checkout of commit d64e61d), and again in
+the release run (``--release``, run 50) at release 1.2, commit d99a5d1.
+The timing figures of run 49 are given in the following table, worst over
 each mode's endpoints. Paths through an SRAM are estimates (section 10).
+The ten worst setup and hold endpoints of each mode, with the full worst
+paths, are cut from sign-off's reports of run 50 in
+runs/vxr_a_worst_paths.txt and runs/vxr_b_worst_paths.txt.
 
 =================================  ===================  ===================
-Figure (run 35)                    A                    B
+Figure (run 49)                    A                    B
 =================================  ===================  ===================
-Setup, func, SS                    +5.5 ps              +5.0 ps
-Setup, func, TT and FF             +201.4, +250.8 ps    +193.4, +234.7 ps
-Hold, func, SS, TT, FF             +2.0, +6.0, +4.6 ps  +8.3, +6.5, +2.7 ps
-Setup, shift, SS                   +726.6 ps            +807.3 ps
-``scan_en`` to ``scan_out``,       +1.50 ns             +1.50 ns
+Setup, func, SS                    +12.7 ps             +1.2 ps
+Setup, func, TT and FF             +153.3, +223.0 ps    +194.0, +285.7 ps
+Hold, func, SS, TT, FF             +11.7, +8.5, +1.2    +8.8, +8.4, +4.6 ps
+                                   ps
+Setup, shift, SS                   +730.9 ps            +804.3 ps
+``scan_en`` to ``scan_out``,       +1.48 ns             +1.43 ns
 shift, SS
-Slew at SS, limit 0.32 ns          0.286 ns worst       0.297 ns worst
-Capacitance, limit 23.04 fF        16.58 fF worst       19.09 fF worst
+Slew at SS, limit 0.32 ns          0.293 ns worst       0.288 ns worst
+Capacitance, limit 23.04 fF        16.28 fF worst       19.14 fF worst
 =================================  ===================  ===================
 
 Revision A's worst setup path runs from ``u_queue.read_pointer[2]_reg``
-to ``u_replicator.current[244]_reg``, and its worst hold path at every
-corner from ``desc_data[55]`` to ``config_wdata[55]_reg``. Revision B's
-worst setup path runs from ``u_replicator.current[274]_reg`` to the enable
-of the clock gate of queue entry 15 (``u_queue.gen_entry[15].u_gate``).
-Its worst hold path at SS and TT runs from ``scan_in[5]`` to the scan
-input of ``u_queue.entry[4130]_reg``, and at FF from ``count[5]_reg`` to
-``u_queue.entry[2938]_reg``.
+to ``u_replicator.current[54]_reg``. Its worst hold path at SS and TT
+runs from ``scan_in[12]`` to the scan input of ``record_data[40]_reg``,
+and at FF from ``result[195]_reg`` to ``u_replicator.current[195]_reg``.
+Revision B's worst setup path runs from ``u_queue.read_pointer[0]_reg``
+to ``u_replicator.current[242]_reg``. Its worst hold path at SS and TT
+runs from ``hdr_ready`` to ``u_egress.skid_write_reg``, and at FF from
+``context_read_row[10]_reg`` to the scan input of
+``u_queue.entry[4296]_reg``.
 
 5. Scan
 =======
@@ -283,10 +294,10 @@ Every flip-flop is a scan flip-flop on one of 16 chains, from
 ``scan_in[k]`` to ``scan_out[k]``, stitched in placement order and
 stitched again by clock leaf once the tree is built (section 5.1). The
 chains were traced with ``scripts/scan_chains.tcl`` on copies of the
-final databases (``make scan-sim``, run 35), with the same result in both
+final databases (``make scan-sim``, run 49), with the same result in both
 revisions, as given in the following table. The same target shifts a
 pattern through every chain of the final netlist in simulation (827
-shifts, every chain passed on both revisions in run 35). A chain is inverting when
+shifts, every chain passed on both revisions in run 49). A chain is inverting when
 the value shifted out is the complement of the value shifted in. The
 kit's scan flops have only a QN output, so every flop inverts, and the
 polarity follows from the length and from the inverters on the links.
@@ -368,7 +379,7 @@ pads (VDD pads centred at 25 + 50 n um, VSS pads at 50 + 50 n um). A
 feed point lies every 2 um along each M9 strap of the rail under a pad.
 The feed points are listed in signoff/vxr_a.feeds.toml and
 signoff/vxr_b.feeds.toml, written by ``make feeds`` from the final
-databases, and run 35 signed off with them. Their counts are given in
+databases, and run 49 signed off with them. Their counts are given in
 the following table.
 
 ==========  =============  =============  =============  =============
@@ -384,7 +395,7 @@ the drop figures below to hold.
 6.3 Static drop and power
 -------------------------
 
-The static drop was computed by sign-off (run 35) at the power of the
+The static drop was computed by sign-off (run 49) at the power of the
 bench workload at the typical corner, with the specification's SRAM
 powers (9 mW per 256x256, 6 mW per 256x128 and 4 mW per 256x64) added to
 each macro. The SRAM view is typical only, so the drop and the power
@@ -394,14 +405,14 @@ whole 3%, and the chip's own grid may drop only what is left, because
 the drops add. The figures are given in the following table.
 
 ===========================  ==================  ==================
-Figure (run 35)              A                   B
+Figure (run 49)              A                   B
 ===========================  ==================  ==================
 VDD drop                     1.53% (10.7 mV)     2.19% (15.3 mV)
 VSS drop                     1.47% (10.3 mV)     1.67% (11.7 mV)
 Worst place (VDD)            u_context.u_bank2   u_context.u_bank3
 Left for the chip, VDD       1.47% (10.3 mV)     0.81% (5.7 mV)
 Left for the chip, VSS       1.53% (10.7 mV)     1.33% (9.3 mV)
-Power, bench workload, TT    187.0 mW            187.0 mW
+Power, bench workload, TT    186.9 mW            187.1 mW
 SRAM share of the power      171.1 mW            171.1 mW
 Leakage                      2.41 mW             2.41 mW
 ===========================  ==================  ==================
@@ -423,23 +434,23 @@ Provisioning for Future ECOs" (sections "Choosing the Spare Mix" and
 "Tying Off Spares So They Don't Float or Burn Power"). No spare
 flip-flop is placed, because a dont_touch flop stops the tree builder.
 
-The figures of ``make spares-list`` on the final databases (run 35) are
+The figures of ``make spares-list`` on the final databases (run 49) are
 given in the following table (runs/vxr_a_spares.txt and
 runs/vxr_b_spares.txt).
 
 ====================================  ==================  ==================
-Figure (run 35)                       A                   B
+Figure (run 49)                       A                   B
 ====================================  ==================  ==================
 Groups                                136                 129
 ``NAND2x1``, ``NOR2x1``, ``INVx2``,   136 each            129 each
 ``BUFx2`` (``_ASAP7_75t_R``)
 Spare gates                           544                 516
-Share of standard cells               1.12% of 48,584     1.07% of 48,375
+Share of standard cells               1.13% of 48,052     1.06% of 48,850
 Inputs tied low, floating             816, 0              774, 0
 Outputs open                          544                 516
 Groups span x (um)                    11.29 to 338.85     9.34 to 324.81
 Groups span y (um)                    11.07 to 247.86     9.45 to 210.06
-Spacing to the nearest group (um)     17.17 to 18.38      13.50 to 14.37
+Spacing to the nearest group (um)     17.50 to 18.38      13.50 to 14.37
 ====================================  ==================  ==================
 
 The spares are sized at 1.5% of the logic cells present at global
@@ -448,7 +459,7 @@ their share of the final standard cells ends near 1%. The name, master
 and lower-left corner of every spare, with the state of each of its pins,
 are listed in build/REV/reports/spares.txt. The listing fails on a
 floating spare input or on no spares at all, and ``make spares-list-bad``
-shows it reject a copy with one input taken off its tie net (run 35, both
+shows it reject a copy with one input taken off its tie net (run 49, both
 revisions).
 
 8. Vt mix
@@ -458,24 +469,24 @@ Synthesis maps to LVT and RVT, and SLVT enters only through timing
 repair. The specification allows at most 28% of the cells in SLVT, and
 the share is counted over the standard cells, without taps, fillers,
 decaps and macros. The mix of ``make vt-mix`` on copies of the final
-databases (run 35) is given in the following table (runs/vxr_a_vt_mix.txt
+databases (run 49) is given in the following table (runs/vxr_a_vt_mix.txt
 and runs/vxr_b_vt_mix.txt).
 
 ============================  ===========================  ===========================
-Vt (run 35)                   A, cells and area            B, cells and area
+Vt (run 49)                   A, cells and area            B, cells and area
 ============================  ===========================  ===========================
-LVT                           37,832, 6,560.1 um^2         38,198, 6,629.8 um^2
-RVT                           9,917, 1,664.9 um^2          9,523, 1,635.8 um^2
-SLVT                          835, 131.1 um^2              654, 102.1 um^2
-Standard cells                48,584, 8,356.1 um^2         48,375, 8,367.7 um^2
-SLVT share of cells           1.72%                        1.35%
+LVT                           37,756, 6,550.9 um^2         38,107, 6,616.0 um^2
+RVT                           9,472, 1,624.5 um^2          9,886, 1,651.0 um^2
+SLVT                          824, 128.9 um^2              857, 136.6 um^2
+Standard cells                48,052, 8,304.3 um^2         48,850, 8,403.6 um^2
+SLVT share of cells           1.71%                        1.75%
 Taps                          9,979, 291.0 um^2            8,671, 252.8 um^2
-Fillers, all three Vt         1,261,589, 36,548.2 um^2     815,462, 23,543.0 um^2
+Fillers, all three Vt         1,263,342, 36,599.9 um^2     814,279, 23,507.1 um^2
 Macros                        18, 32,175.4 um^2            18, 32,175.4 um^2
 ============================  ===========================  ===========================
 
 Both revisions pass the 28% limit with a wide margin. Every master in
-use (77 in A, 74 in B) has LVT, RVT and SLVT versions of the same width,
+use (75 in each) has LVT, RVT and SLVT versions of the same width,
 height, pin names and pin shapes, so any cell can be swapped to another
 Vt in place, without legalization or a new route, as "Leakage Power
 Optimization Techniques" (section "Footprint-Compatible Swaps: Why They
@@ -483,7 +494,7 @@ Are Free") explains. A leakage recovery on the routed database can
 therefore swap cells between the three flavours without touching their
 placement or routing. ``make vt-mix-bad`` shows the check reject a copy
 in which every third standard cell that is not dont_touch is swapped to
-SLVT (34.05% in A, 33.76% in B, run 35).
+SLVT (34.03% in both, run 49).
 
 9. Views
 ========
@@ -510,7 +521,7 @@ the chip must read them with that procedure or give the same reference
 itself.
 
 ``make views`` built every view of both revisions from their final
-databases in run 35 and read each back: the LEF's pins against the DEF,
+databases in run 49 and read each back: the LEF's pins against the DEF,
 both netlists against the final database's instances and ports, and the
 Liberty models' setup, hold and clock-to-output figures of sample ports
 against a timing report of the final database, within 2 ps (build/REV/
@@ -526,9 +537,9 @@ and the FF corner load, with a 10% derate in sign-off. The following
 figures rest on that view and are estimates:
 
 - every setup and hold figure of section 4.3 on a path into or out of
-  an SRAM, such as revision B's worst setup path, and the Liberty views'
-  arcs through such paths,
-- the SRAM lead of the clock tree (section 3),
+  an SRAM, and the Liberty views' arcs through such paths,
+- the SRAM lead of the clock tree and the lead that the SRAM inputs need
+  (section 3),
 - the static drop, the power and the drop left for the chip (section
   6.3).
 

@@ -325,14 +325,46 @@ its exact coordinates.
 6. Clock tree
 =============
 
-One clock tree is rooted at ``clk``. The SRAM clock pins are balanced
-on their own branch at least 50 ps ahead of the register sinks at the
-fast corner (about 90 ps at the slow corner). A macro input needs 50 ps
-of hold in its typical view, or 63 ps with the 10% derate and 8 ps of
-uncertainty. The early branch meets most of that without a delay chain
-on each of the 3,124 SRAM inputs, and gives the read paths the same
-time. Inputs driven from a register right beside the macro get a hold
-buffer.
+One clock tree is rooted at ``clk``. The SRAM clock pins hang on their
+own branch ahead of the register sinks, so that the SRAMs, whose outputs
+are late, are clocked early, and their read paths gain the lead. A macro
+input needs 50 ps of hold in its typical view, or 63 ps with the 10%
+derate and 8 ps of uncertainty. The launching register's clock-to-output,
+the wire and, for inputs driven from a register right beside the macro,
+a hold buffer cover part of that; the branch's lead covers the rest,
+without a delay chain on each of the 3,124 SRAM inputs.
+
+The lead that the SRAM inputs need is derived from sign-off. An SRAM
+whose clock pin is L ahead of the register mean at FF, with a worst
+input hold slack of S at FF, meets hold on every input down to a lead of
+L - S, the launching registers' clocks staying where they are, since a
+later SRAM clock moves each of its hold checks by the same amount. The
+need is the largest L - S over the 18 SRAMs, counted with the hold
+buffers that the flow put on SRAM inputs. On the layouts of release 1.2
+(run 49, ``scripts/sram_leads.tcl`` and ``scripts/sram_lead_need.py``,
+tables in runs/vxr_a_sram_lead.txt and runs/vxr_b_sram_lead.txt) the
+figures are given in the following table.
+
+=========================================  ===========  ===========
+Figure, FF (run 49)                        A            B
+=========================================  ===========  ===========
+Least SRAM lead on the register mean       46.9 ps      44.6 ps
+Worst SRAM-input hold slack (sign-off)     +16.3 ps     +18.3 ps
+Lead that the SRAM inputs need             30.8 ps      26.5 ps
+Hold buffers on SRAM inputs                379          382
+=========================================  ===========  ===========
+
+On both revisions the need is set by the replicator's record SRAMs, whose
+write data come from staging registers beside the macros through the
+hold buffers counted above; every other SRAM needs at most 26.2 ps (A)
+and 13.2 ps (B), and most need none. The branch is therefore built to a
+least lead of at least 31 ps at FF on the routed tree. The tree stage
+aims it at 65 ps on its placement estimate, with a floor of 55 ps
+(``flow/lib/clock.tcl``), which the routed trees read 15 to 16 ps lower.
+The SRAMs have a typical view only, so every figure of this section is
+an estimate. The figure of 50 ps that this section gave before any
+layout counted neither the clock-to-output nor the data path in front
+of each input.
 
 7. Power
 ========

@@ -148,6 +148,17 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 47    A         ECO, failed         -0.5 (d)   -0.5 (d)    -13.9 (d)  --        0      40,771      make REV=vxr_a final (c1e5af0)
 47    B         ECO, held route     1.2        0.0         4.6        --        0      40,832      make REV=vxr_b final (c1e5af0)
 48    B         final, sign-off     1.2        --          4.6        --        0      --          signoff run --record (c1e5af0)
+49    A         tree                9.2        0.0         4.3        --        --     --          make signoff (d64e61d)
+49    B         tree                15.6       0.0         4.0        --        --     --          make signoff (d64e61d)
+49    A         global route        20.1       0.0         14.9       0         --     40,767      make signoff (d64e61d)
+49    B         global route        18.7       0.0         14.9       0         --     40,829      make signoff (d64e61d)
+49    A         detailed route      -12.2      -12.2       -6.6       --        0      40,767      make signoff (d64e61d)
+49    A         ECO, held route     12.7       0.0         1.2        --        0      40,771      make signoff (d64e61d)
+49    B         detailed route      -15.4      -26.8       3.6        --        0      40,829      make signoff (d64e61d)
+49    B         ECO, held route     1.2        0.0         4.6        --        0      40,832      make signoff (d64e61d)
+49    A         final, sign-off     12.7       --          1.2        --        0      --          make signoff (d64e61d), PASS
+49    B         final, sign-off     1.2        --          4.6        --        0      --          make signoff (d64e61d), PASS
+50    A, B      release run         --         --          --         --        --     --          signoff run --release (d99a5d1), PASS
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -306,6 +317,18 @@ runs 42 and 43 (record 24). Run 47's A passed its held route and then
 failed its own port-budget check; run 47's B repeated run 45's database
 byte for byte. Run 48 is revision B's sign-off at commit c1e5af0: SIGNOFF
 PASS, with sign-off's worst at SS (setup) and FF (hold).
+Run 49 is ``make signoff`` from a clean checkout of commit d64e61d, timed
+(record 25): 14,428 s wall, 31.2 GB peak, SIGNOFF PASS on both revisions
+(A 1,614 s, 14.8 GB; B 1,267 s, 10.1 GB, side by side) with every own
+check passing beside its bad case. Its final rows give sign-off's worst at
+SS (setup) and FF (hold). Revision A repeated runs 41 and 42 byte for byte
+up to its detailed route, and revision B repeated runs 42 to 47 in content
+(DEF, SPEF and reports equal; record 25, section 3). It made no placement
+report, so no placement row is given. Run 50 is ``signoff run
+signoff/REV.toml --release -j 7`` on both revisions side by side at
+commit d99a5d1, on run 49's final databases: SIGNOFF PASS on both, with
+the lock check and the recorded figures compared (A 1,693 s, 15.9 GB;
+B 1,359 s, 10.1 GB; record 25, section 6). Release 1.2 is d99a5d1.
 
 2. Records
 ==========
@@ -336,9 +359,101 @@ The runs that decided something have a record of their own:
 - 22_repeatable_tree.rst: runs 38 to 40, the mirroring step left out, placement and tree repeated byte for byte, revision A's sign-off, and revision B's ECO route.
 - 23_tree_port_budget.rst: runs 41 to 47, clock gates kept on their trunk in the tree stage, the port budget measured after each clock edit, and the ECO's repeaters, held route and non-default rules.
 - 24_wire_estimate.rst: run 46, the global-route estimate against the extracted wires of the worst paths, and a calibration of the layer values that was not taken.
+- 25_release_1_2.rst: runs 49 and 50, the ECO's move of a slow clock gate to an earlier trunk net, ``make signoff`` from a clean checkout of the head, its repeat against runs 41 to 47, the SRAM clock lead that the SRAM inputs need, and release 1.2.
 
 3. Report excerpts
 ==================
 
 The files ``vxr_a_*.txt`` and ``vxr_b_*.txt`` beside this one are copies of
 the stage reports named in them.
+
+4. Releases and clean runs
+==========================
+
+The releases are given in the following table. Each was signed off by
+``signoff run signoff/REV.toml --release`` at its commit, on final
+databases that a ``make signoff`` of its flow files built.
+
+=======  =========  ==================  ======================================
+Release  Commit     Runs                Verdict
+=======  =========  ==================  ======================================
+1.0      b3d37b2    29 to 31            SIGNOFF PASS on A and B (run 31)
+1.1      e0e452f    35 to 37            SIGNOFF PASS on A and B (run 37)
+1.2      d99a5d1    49, 50              SIGNOFF PASS on A and B (run 50)
+=======  =========  ==================  ======================================
+
+Release 1.2 is described in record 25 and in the README. The earlier
+releases are described below, as the README gave them.
+
+4.1 Release 1.1
+---------------
+
+Release 1.1 is commit e0e452f, which records run 35. Its flow files are
+those of commit 4325ad2, at which run 35's ``make signoff`` from a clean
+checkout built both revisions; the commits between change only the
+records, the excerpts and the README. At e0e452f, on run 35's final
+databases, ``signoff run signoff/vxr_a.toml --release -j 7`` and ``signoff
+run signoff/vxr_b.toml --release -j 7`` (run 37, side by side) gave
+**SIGNOFF PASS** on both revisions, with the lock check and the comparison
+of runs/signoff.csv (18 of 18 recorded figures each) passing: A in 1,747 s
+at 15.1 GB, B in 1,370 s at 10.1 GB. The working tree held one
+uncommitted edit during run 37, to the introduction of
+doc/integration.rst, which is committed after it. Its figures are those
+of run 35 (record 21).
+
+4.2 Release 1.0
+---------------
+
+Release 1.0 is commit b3d37b2. At that commit, ``signoff run
+signoff/vxr_a.toml --release -j 7`` and ``signoff run signoff/vxr_b.toml
+--release -j 7`` (run 31, side by side) gave **SIGNOFF PASS** on both
+revisions, with the release bars and the comparison of runs/signoff.csv
+(18 recorded figures each) passing: A in 2,217 s at 14.8 GB, B in
+1,760 s at 10.1 GB. Its figures are those of runs 29 to 31 on its final
+databases, which the flow of commit 534f61e built (its stage inputs
+unchanged up to b3d37b2; for revision B this rests on the stages' stamps
+only, section 4.4): setup +10.4 ps (A) and +18.9 ps (B) at SS,
+hold at FF +4.6 ps (A) and +0.8 ps (B) (runs/19_closure.rst). ``make
+signoff`` from a clean checkout was not run at that commit; run 35 ran it
+at commit 4325ad2, whose flow differs from release 1.0's in the ECO
+stage's route (record runs/20_held_eco_route.rst).
+
+4.3 Run 35, ``make signoff`` from a clean checkout of commit 4325ad2
+--------------------------------------------------------------------
+
+Run 35: ``make signoff`` from a clean checkout of commit 4325ad2, timed
+(record runs/21_clean_signoff.rst). Its two sign-off runs, side by side at
+seven jobs each, took 1,923 s and 15.3 GB (A) and 1,483 s and 10.1 GB (B).
+runs/signoff.csv holds both revisions' figures of run 35. The lock check
+was not applicable in the clean clone (the locked copy is not beside a
+clone); it passed on both revisions in the working tree at the same limits
+(run 36, ``signoff run signoff/REV.toml --only lock``). Its figures per
+check are in record 21.
+
+4.4 Turnaround of run 35
+------------------------
+
+``make signoff`` from a clean checkout of commit 4325ad2 took 15,967 s
+(4 h 26 min) wall with 31.0 GB for its largest process (run 35, ``/usr/bin/time
+-v make signoff``, record runs/21_clean_signoff.rst), at six threads a stage
+and twelve for the router on this machine's 15 cores. It runs revision B's
+stages up to global route beside revision A's flow (2,111 s), A's flow to
+its final database (7,982 s: tree 696 s, global route 1,088 s, detailed
+route 4,580 s, ECO with the held route 1,106 s), A's own checks beside B's
+route (4,549 s), B's ECO and final stages alone (1,493 s), and the two
+sign-off runs side by side at seven jobs (A 1,923 s, B 1,483 s) with B's own
+checks beside them. The two detailed routes cannot overlap (about 30 GB
+each, record runs/07_route_memory.rst) and are more than half of the time.
+
+The flow repeats up to placement: in run 35, both revisions' netlists and
+databases up to placement came out byte for byte equal to those of run 27
+(in run 34, revision B's placement file differed while a listing of every
+instance and net was equal). The mirroring step after the
+tree does not repeat exactly, so the layouts differ from there on by a few
+turned cells; run 34 had repeated revision A's databases up to its
+detailed route, and run 35 did not (record runs/21_clean_signoff.rst,
+section 2). Release 1.0's provenance for revision B therefore rests on
+the stages' stamps only. The head's flow leaves that step out, and in run
+38 both revisions' placement and tree databases were equal byte for byte
+to those of a second clone run beside it (record
+runs/22_repeatable_tree.rst).
