@@ -6,6 +6,7 @@
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/clock_gate.sv",
+    "rtl/check_enable.sv",
     "rtl/sync_2ff.sv",
     "rtl/crc_hash.sv",
     "rtl/ingress.sv",

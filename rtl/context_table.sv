@@ -227,8 +227,17 @@ module context_table (
   // Invariants
   // --------------------------------------------------------------------------
 
+  logic checks_on;
+
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .checks_on (checks_on)
+  );
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on) begin
       assert (!stage3_valid || (sampled_enable & (sampled_enable - 4'd1)) == 4'd0);
     end
   end

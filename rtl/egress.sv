@@ -112,10 +112,19 @@ module egress (
   // Checks
   // --------------------------------------------------------------------------
 
-  no_skid_overflow : assert property (@(posedge clk) disable iff (rst)
+  logic checks_on;
+
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .checks_on (checks_on)
+  );
+
+  no_skid_overflow : assert property (@(posedge clk) disable iff (!checks_on)
     !(to_skid && skid_count == 2'd2));
 
-  held_word_stable : assert property (@(posedge clk) disable iff (rst)
+  held_word_stable : assert property (@(posedge clk) disable iff (!checks_on)
     !$past(hdr_valid && !hdr_ready) || (hdr_valid && hdr_data == $past(hdr_data)));
 
 endmodule

@@ -188,6 +188,7 @@ module ingress
   logic   clear_last;
   logic   config_pending;
   logic   config_queued;
+  logic   desc_ready_q;
 
   assign clear_last     = clear_active & (clear_row == 8'hFF);
   assign config_pending = (stage1_valid & issue_config) | (stage_config != 5'b00000);
@@ -197,16 +198,21 @@ module ingress
     if (rst) begin
       clear_active <= 1'b1;
       clear_row    <= 8'h00;
-      desc_ready   <= 1'b0;
+      desc_ready_q      <= 1'b0;
     end else begin
       clear_active <= clear_active & ~clear_last;
       clear_row    <= clear_row + {7'h00, clear_active};
-      desc_ready   <= ~(clear_active & ~clear_last)
+      desc_ready_q      <= ~(clear_active & ~clear_last)
                     & ~queue_stall_next
                     & ~(transfer & desc_data[191])
                     & ~(config_pending & ~config_queued);
     end
   end
+
+  // The ready register clears one edge after the synchronized reset rises,
+  // so desc_ready is gated to be 0 in the first cycle of reset as well. Both
+  // terms are registers, so the port has no path from an input.
+  assign desc_ready = desc_ready_q & ~rst;
 
   // --------------------------------------------------------------------------
   // Descriptor pipeline, cycles 2 to 6
@@ -294,8 +300,17 @@ module ingress
   // Invariants
   // --------------------------------------------------------------------------
 
+  logic checks_on;
+
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .checks_on (checks_on)
+  );
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on) begin
       assert (!(transfer && stage1_valid && !(admit && !queue_stall)));
       assert (!(desc_ready && queue_stall));
       assert (!(stage_config != 5'b00000 && (stage_valid & ~stage_config) != 5'b00000));

@@ -352,8 +352,17 @@ module probe_way (
   // Invariants
   // --------------------------------------------------------------------------
 
+  logic checks_on;
+
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .checks_on (checks_on)
+  );
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on) begin
       assert (!(write_now && issue_enable != 4'b0000));
       assert (!(stage3_config && update && (stage4_valid || stage5_valid)));
       assert (!stage3_valid || (sampled_enable & (sampled_enable - 4'd1)) == 4'd0);

@@ -106,10 +106,19 @@ module repl_queue
   // Checks
   // --------------------------------------------------------------------------
 
-  no_push_when_full : assert property (@(posedge clk) disable iff (rst)
+  logic checks_on;
+
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .checks_on (checks_on)
+  );
+
+  no_push_when_full : assert property (@(posedge clk) disable iff (!checks_on)
     !(push && count == FULL_COUNT));
 
-  no_stall_when_empty : assert property (@(posedge clk) disable iff (rst)
+  no_stall_when_empty : assert property (@(posedge clk) disable iff (!checks_on)
     !(queue_stall && empty));
 
 endmodule
