@@ -369,8 +369,39 @@ check-floorplan-bad: $(BUILD_DIR)/3_1_global_place.odb
 	env PLACED=3_1_global_place.odb BAD_DIR=$(BAD_DIR) $(OPENROAD) tests/cases/moved_macro.tcl
 	@if env PLACED=3_1_global_place.odb BUILD_DIR=$(BAD_DIR) $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1; then \
 	    cat $(BAD_DIR)/check.log; echo "the check passed a database with a moved macro"; exit 1; \
-	else \
+	elif grep -q "^FAIL pair " $(BAD_DIR)/check.log; then \
 	    grep -E "^FAIL" $(BAD_DIR)/check.log; echo "the check rejected the moved macro, as it must"; \
+	else \
+	    grep -E "^FAIL|Error" $(BAD_DIR)/check.log; echo "the check failed for another reason"; exit 1; \
+	fi
+
+# The same check on the floorplan database, as CI reaches revision B. The
+# parts that need placed cells, stitched chains or signal wires print N/A.
+.PHONY: check-floorplan-early check-floorplan-early-bad
+
+check-floorplan-early: $(BUILD_DIR)/2_floorplan.odb
+ifeq ($(REV),vxr_b)
+	$(MAKE) REV=vxr_a floorplan
+endif
+	env PLACED=2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# A copy of revision B's floorplan database with its keep-out taken from B's
+# own height and one west pin moved must fail on those two and nothing else.
+EARLY_BAD_DIR := $(BAD_DIR)/floorplan
+
+check-floorplan-early-bad: $(BUILD_DIR)/2_floorplan.odb
+	@test "$(REV)" = vxr_b || { echo "check-floorplan-early-bad is a case of revision B"; exit 1; }
+	$(MAKE) REV=vxr_a floorplan
+	@mkdir -p $(EARLY_BAD_DIR)
+	env BAD_DIR=$(EARLY_BAD_DIR) $(OPENROAD) tests/cases/keepout_and_west_pin.tcl
+	@log=$(EARLY_BAD_DIR)/check.log; \
+	if env PLACED=2_floorplan.odb BUILD_DIR=$(EARLY_BAD_DIR) $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    cat $$log; echo "the check passed B's floorplan with the keep-out from B's height and a west pin moved"; exit 1; \
+	elif grep -q "^FAIL keep-out size" $$log && grep -q "^FAIL pins against A: 1 of .*desc_data\[100\]" $$log \
+	     && [ "$$(grep -c '^FAIL' $$log)" = 2 ]; then \
+	    grep -E "^(FAIL|N/A)" $$log; echo "the check rejected the keep-out and the moved west pin, as it must"; \
+	else \
+	    grep -E "^FAIL|Error" $$log; echo "the check failed for another reason, log $$log"; exit 1; \
 	fi
 
 # The same check on the final database, which adds the signal wiring in the
@@ -408,8 +439,12 @@ ci-flow:
 	    grep -E "^(PASS|FAIL|Error)|ci_check" $(CI_LOG_DIR)/ci_check_$$mode.log; \
 	done; exit $$status
 
-# The whole CI run: bench, coverage and mutants, the flow through global placement,
-# early sign-off of both revisions, and the floorplan check of each.
+# The whole CI run: bench, coverage and mutants through the sign-off command;
+# revision A through global placement with its checks in the flow, func and
+# shift modes; revision B's floorplan; early sign-off of A's globally placed
+# and B's floorplan database; and the floorplan check of the same two
+# databases, each beside its bad case. Revision B is floorplanned only, to
+# keep CI short.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
 ci:
@@ -420,6 +455,8 @@ ci:
 	signoff run signoff/vxr_b.toml --early $(BUILD_ROOT)/vxr_b/2_floorplan.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_b
 	$(MAKE) REV=vxr_a check-floorplan-global
 	$(MAKE) REV=vxr_a check-floorplan-bad
+	$(MAKE) REV=vxr_b check-floorplan-early
+	$(MAKE) REV=vxr_b check-floorplan-early-bad
 
 # ----------------------------------------------------------------------------
 # Four-state reset check and scan shift simulation

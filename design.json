@@ -50,6 +50,7 @@
       "+test=ecc +seed=1",
       "+test=multicast +seed=1",
       "+test=reset +seed=1",
+      "+test=scan +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=sweep +seed=1"

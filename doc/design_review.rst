@@ -41,8 +41,8 @@ figures are in the run records.
      - D1, C, D2 back to back. ``desc_ready`` for the cycle after C was
        set before C's flag was seen, so D2 enters an occupied register.
      - Medium
-     - The next state of ``desc_ready`` takes the raw ``desc_valid``
-       and configuration flag.
+     - The next state of the ready register behind ``desc_ready`` takes
+       the raw ``desc_valid`` and configuration flag.
      - Bench ``test=configuration`` (data and configuration packets
        alternating at full rate)
    * - DR-04

@@ -331,6 +331,8 @@ lengthened the links from 26,261 um to 63,823 um in all, and the tree
 stage's hold buffers fell from 8,333 to 2,470 (runs/16_scan_order.rst).
 
 Shift runs at up to 100 MHz with ``scan_en`` at 1 and ``rst_n`` at 1.
+A shift leaves every register at an arbitrary value, so ``rst_n`` must
+be pulsed after a shift before functional operation.
 ``scan_en`` is timed only in shift mode, from the port to the
 scan-enable pin of every flop, the test pin of every clock gate and the
 16 output gates, with the shift mode's budget of 4,000 ps. A change of

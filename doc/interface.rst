@@ -14,24 +14,24 @@ model.
 1. Ports
 ========
 
-Every port is synchronous to ``clk``. The ports are listed in the
-following table.
+Every port except ``rst_n``, which is asynchronous, is synchronous to
+``clk``. The ports are listed in the following table.
 
-==============  ====  =====  ==================================================
+==============  ====  =====  ============================================================
 Port            Dir   Bits   Function
-==============  ====  =====  ==================================================
+==============  ====  =====  ============================================================
 ``clk``         in    1      Core clock, and the shift clock in scan test
 ``rst_n``       in    1      Asynchronous reset, active low
 ``desc_valid``  in    1      Descriptor valid
-``desc_ready``  out   1      Descriptor ready, driven from a register
+``desc_ready``  out   1      Descriptor ready, a register gated by the synchronized reset
 ``desc_data``   in    192    Descriptor (section 2)
-``hdr_valid``   out   1      Output word valid
+``hdr_valid``   out   1      Output word valid, a register gated by the synchronized reset
 ``hdr_ready``   in    1      Output word ready
 ``hdr_data``    out   512    Output word (section 4)
 ``scan_en``     in    1      Scan shift enable, 0 in functional operation
 ``scan_in``     in    16     Scan chain inputs
 ``scan_out``    out   16     Scan chain outputs, 0 while ``scan_en`` is 0
-==============  ====  =====  ==================================================
+==============  ====  =====  ============================================================
 
 A transfer takes place at a rising edge of ``clk`` at which both valid
 and ready are 1. ``desc_valid`` and ``desc_data`` are held by the
@@ -188,22 +188,22 @@ result, including a matching entry with the drop action, and follows
 the VNI's flood list. The decision is taken in the order of the
 following table. The first row that applies gives the outcome.
 
-====  ======================================================  ===========  =======
-Step  Condition                                               Outcome      Reason
-====  ======================================================  ===========  =======
-1     Context valid bit is 0                                  Drop notice  1
-2     Context VNI differs from the descriptor's VNI           Drop notice  2
-3     Multi-destination, multi-destination enable is 0        Drop notice  4
-4     Multi-destination, count is 0                           Drop notice  5
-5     Multi-destination                                       Flood        --
-6     Unicast, a slot matches with action drop                Drop notice  3
-7     Unicast, a slot matches with action forward             One header   --
-8     Unicast, no slot matches, unknown-unicast enable is 0   Drop notice  4
-9     Unicast, no slot matches, count is 0                    Drop notice  5
-10    Unicast, no slot matches                                Flood        --
-====  ======================================================  ===========  =======
+====  ==========================================================  ===========  =======
+Step  Condition                                                   Outcome      Reason
+====  ==========================================================  ===========  =======
+1     Context valid bit is 0                                      Drop notice  1
+2     Context VNI differs from the descriptor's VNI               Drop notice  2
+3     Multi-destination, multi-destination enable is 0            Drop notice  4
+4     Multi-destination, count is 0                               Drop notice  5
+5     Multi-destination                                           Flood        --
+6     Unicast, the winning slot (section 3.4) has action drop     Drop notice  3
+7     Unicast, the winning slot (section 3.4) has action forward  One header   --
+8     Unicast, no slot matches, unknown-unicast enable is 0       Drop notice  4
+9     Unicast, no slot matches, count is 0                        Drop notice  5
+10    Unicast, no slot matches                                    Flood        --
+====  ==========================================================  ===========  =======
 
-A forward gives one header to the matching entry's endpoint. A flood
+A forward gives one header to the winning slot's endpoint. A flood
 gives one header to each of the ``count`` endpoints of the flood list,
 in list order. Copy 0 goes to ``ep0`` and copy 1 to ``ep1`` of the
 context row. Copy k, for k of 2 or more, goes to byte (k-2) mod 8 of
@@ -387,41 +387,50 @@ in two buckets during a relocation is harmless.
 
 The two error counters are 16 bits wide and wrap from 0xFFFF to 0.
 They are cleared by reset and by a status write, and are read by a
-status read.
+status read. A status read returns the counts of every earlier data
+descriptor and of no later one, and a status write clears exactly
+those counts.
 
 6. Reset and flow control
 =========================
 
 ``rst_n`` is synchronized to ``clk`` by two flip-flops, so the block
-enters and leaves reset two rising edges after ``rst_n`` changes. While
-the synchronized reset is asserted, ``desc_ready`` and ``hdr_valid``
-are 0, every pipeline stage, queue and counter is emptied, and the
-record staging registers are cleared. Descriptors accepted before the
-reset, and words not yet transferred on the output link, are lost
-without output. After the synchronized reset is released, the block
-writes zero to every row of all tables in 256 cycles, so every
-context row is invalid and every cuckoo entry is a clean, invalid
-entry. ``desc_ready`` then rises, at most 260 cycles after ``rst_n``
-rises. A descriptor offered in the first cycle after reset waits for
-that clear and is then processed normally. The block has one clock
-domain, so this is the only reset.
+enters and leaves reset two rising edges after ``rst_n`` changes. A
+pulse in which ``rst_n`` is 0 at one rising edge of ``clk`` is a full
+reset. While the synchronized reset is asserted, ``desc_ready`` and
+``hdr_valid`` are 0, every pipeline stage, queue and counter is
+emptied, and the record staging registers are cleared. Descriptors
+accepted before the reset, and words not yet transferred on the output
+link, are lost without output. After the synchronized reset is
+released, the block writes zero to every row of all tables in 256
+cycles, so every context row is invalid and every cuckoo entry is a
+clean, invalid entry. ``desc_ready`` then rises, at most 260 cycles
+after ``rst_n`` rises. A descriptor offered in the first cycle after
+reset waits for that clear and is then processed normally. The block
+has one clock domain, so this is the only reset.
 
 ``desc_ready`` may fall at any time. It is 1 in every cycle of a
-sustained stream of unicast data descriptors while ``hdr_ready`` is 1,
-so the block accepts one descriptor a cycle. A flood to N endpoints
-occupies the output link for N cycles, and while floods are pending the
-block sends one output word a cycle when ``hdr_ready`` is 1. When the
-replicate queue fills, ``desc_ready`` falls until it drains.
+sustained stream of data descriptors that each give one output word
+while ``hdr_ready`` is 1, so the block accepts one descriptor a cycle.
+A flood to N endpoints occupies the output link for N cycles, and while
+floods are pending the block sends one output word a cycle when
+``hdr_ready`` is 1. When the replicate queue fills, ``desc_ready``
+falls until the queue has room again. Below the built depth of 16, a
+result that waited for room in a full replicate queue can leave up to
+3 cycles after the word ahead of it while ``hdr_ready`` is 1.
+
+A descriptor is isolated when every word of every earlier descriptor
+has been transferred on the output link by the edge at which the
+descriptor is transferred, and ``hdr_ready`` is 1 from then until its
+first output word is transferred. An isolated data descriptor gives its
+first output word 12 cycles after its transfer, counted from the edge
+of the transfer on the input link to the edge of the transfer on the
+output link. An isolated descriptor of any kind gives its first output
+word at most 14 cycles after its transfer.
 
 A configuration packet is held at the input until no earlier descriptor
 is in the lookup pipeline, and ``desc_ready`` is 0 from the cycle after
 it is accepted until its reply is queued. A descriptor stays in the
 lookup pipeline for six cycles after its transfer, so the reply to a
-configuration packet accepted right behind a data descriptor leaves at
-least 6 cycles after that descriptor's first output word.
-
-An isolated data descriptor, with ``hdr_ready`` at 1, gives its first
-output word 12 cycles after its transfer, counted from the edge of the
-transfer on the input link to the edge of the transfer on the output
-link. Every descriptor, of any kind, gives its first output word at
-most 14 cycles after its transfer when nothing is ahead of it.
+configuration packet accepted right behind an isolated data descriptor
+leaves at least 6 cycles after that descriptor's first output word.

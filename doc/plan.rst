@@ -121,18 +121,21 @@ be captured, and its output always shows the oldest read not yet
 captured. The replicator's list and record reads hold on the egress
 stall in the same way.
 
-``desc_ready`` comes from a register whose next state takes the raw
-``desc_valid``, the configuration flag and the queue's next stall, so
-it falls in the cycle after a configuration packet is accepted and
-never lets a descriptor into a held input register. The egress takes
-the raw ``hdr_ready`` for the hold of its output register and the
-pointers of its skid buffer, within the 570 ps left after the input
-delay. Everything upstream sees only the egress stall, a register set
-from the skid buffer's occupancy, so the two skid entries take the
-words that are already on their way when the output stops. A stall
-taken from a registered copy of ``hdr_ready`` would wait for a ready
-that a receiver may only raise after it sees ``hdr_valid``, so the
-occupancy is used instead.
+``desc_ready`` is the ready register ANDed with the inverse of the
+synchronized reset, as ``hdr_valid`` is the output-valid register, and
+is therefore 0 from the first cycle of reset. Because both terms are
+registers, the port has no path from an input. The next state of the
+ready register takes the raw ``desc_valid``, the configuration flag and
+the queue's next stall, so ``desc_ready`` falls in the cycle after a
+configuration packet is accepted and never lets a descriptor into a
+held input register. The egress takes the raw ``hdr_ready`` for the
+hold of its output register and the pointers of its skid buffer, within
+the 570 ps left after the input delay. Everything upstream sees only
+the egress stall, a register set from the skid buffer's occupancy, so
+the two skid entries take the words that are already on their way when
+the output stops. A stall taken from a registered copy of ``hdr_ready``
+would wait for a ready that a receiver may only raise after it sees
+``hdr_valid``, so the occupancy is used instead.
 
 2.4 Replicate queue depth
 -------------------------

@@ -103,7 +103,7 @@ pins: $(PINS_A) $(PINS_B) scripts/compare_pins.tcl
 	env PINS_A=$(PINS_A) PINS_B=$(PINS_B) PINS_REPORT=$(PINS_REPORT) $(OPENROAD) scripts/compare_pins.tcl
 
 # A copy of B's database with one east pin moved must fail.
-pins-bad: $(PINS_A) $(PINS_B) scripts/compare_pins.tcl tests/cases/moved_east_pin.tcl
+pins-bad: $(PINS_A) $(PINS_B) scripts/compare_pins.tcl tests/cases/moved_east_pin.tcl tests/cases/move_pin.tcl
 	@rm -rf $(PINS_BAD_DIR) && mkdir -p $(PINS_BAD_DIR)
 	env PINS_SOURCE=$(PINS_B) PINS_COPY=$(PINS_BAD_DIR)/6_final.odb $(OPENROAD) tests/cases/moved_east_pin.tcl \
 	    > $(PINS_BAD_DIR)/move.log 2>&1 || { cat $(PINS_BAD_DIR)/move.log; exit 1; }

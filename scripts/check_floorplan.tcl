@@ -1,15 +1,19 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl  Placed design held to floorplan and scan targets
+# check_floorplan.tcl  Design held to floorplan and scan targets, by stage
 # ----------------------------------------------------------------------------
 # Run in openroad from the repository root with REV and BUILD_DIR set, and for
 # revision B also REFERENCE_DIR, the folder of revision A's floorplan. Reads
 # the revision's 2_floorplan.odb and placed database (PLACED, 3_place.odb
-# unless given) and the flow's routing settings.
+# unless given) and the flow's routing settings. PLACED=2_floorplan.odb
+# checks the floorplan stage, where the parts that need placed cells,
+# stitched chains or signal wires are reported as not applicable (N/A).
 
 set revision   $::env(REV)
 set build_dir  $::env(BUILD_DIR)
 set placed     [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "3_place.odb"}]
+set stage      [expr {$placed eq "2_floorplan.odb" ? "floorplan" : "placed"}]
 set failures   0
+set skipped    0
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -40,6 +44,24 @@ proc verdict {ok item detail} {
 
 proc info_line {item detail} {
     puts "INFO $item: $detail"
+}
+
+proc not_applicable {item detail} {
+    puts "N/A $item: $detail"
+    incr ::skipped
+}
+
+proc finish {} {
+    set name "check_floorplan $::revision"
+    if {$::stage eq "floorplan"} {
+        append name " at the floorplan stage ($::skipped parts not applicable)"
+    }
+    if {$::failures} {
+        puts "$name: $::failures failures"
+        exit 1
+    }
+    puts "$name: clean"
+    exit 0
 }
 
 foreach file [list $build_dir/2_floorplan.odb $build_dir/$placed] {
@@ -225,13 +247,28 @@ set expected_y [expr {ceil($height_a / 5.0 / $target(row) - 1e-6) * $target(row)
 verdict [expr {abs($keepout_x - $expected_x) < 0.001 && abs($keepout_y - $expected_y) < 0.001}] "keep-out size" \
     [format "%.3f x %.3f um, expected %.3f x %.3f" $keepout_x $keepout_y $expected_x $expected_y]
 
+# An unplaced cell sits at the origin, inside the keep-out, so at the
+# floorplan stage only the macros and taps are judged.
 set intruders {}
+set judged 0
+set unplaced 0
 foreach inst [$block getInsts] {
+    if {$stage eq "floorplan" && [$inst getPlacementStatus] in {NONE UNPLACED}} {
+        incr unplaced
+        continue
+    }
+    incr judged
     if {[overlaps [box_um [$inst getBBox]] $keepout]} {
         lappend intruders [$inst getName]
     }
 }
-verdict [expr {[llength $intruders] == 0}] "keep-out instances" "[llength $intruders] [lrange $intruders 0 4]"
+if {$stage eq "floorplan"} {
+    verdict [expr {$judged > 0 && [llength $intruders] == 0}] "keep-out instances" \
+        "[llength $intruders] of $judged placed macros and taps [lrange $intruders 0 4]"
+    not_applicable "keep-out cells" "$unplaced standard cells, placed at global placement"
+} else {
+    verdict [expr {[llength $intruders] == 0}] "keep-out instances" "[llength $intruders] [lrange $intruders 0 4]"
+}
 
 set rows {}
 foreach row [$block getRows] {
@@ -293,7 +330,9 @@ foreach net [$block getNets] {
         }
     }
 }
-if {$routed_nets} {
+if {$stage eq "floorplan"} {
+    not_applicable "keep-out signal wiring" "no signal route before detailed routing"
+} elseif {$routed_nets} {
     set low_signal_nets [lsort -unique $low_signal_nets]
     verdict [expr {$low_signal == 0}] "keep-out signal wiring" \
         "$low_signal shapes on M1 to M3 in $routed_nets routed nets [lrange $low_signal_nets 0 4]"
@@ -332,7 +371,8 @@ dict for {name place} $pins {
         lappend misplaced "$name ([format %.2f $x], [format %.2f $y], $layer)"
     }
 }
-verdict [expr {[llength $misplaced] == 0}] "pin sides" "[dict size $pins] pins, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
+verdict [expr {[dict size $pins] > 0 && [llength $misplaced] == 0}] "pin sides" \
+    "[dict size $pins] pins, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
 
 lassign [dict get $pins clk] clock_x
 verdict [expr {abs($clock_x - $die_width / 2) <= $die_width / 6}] "clock pin" \
@@ -427,6 +467,10 @@ verdict [expr {[llength $stray] == 0}] "north pins over channels" "[llength $str
 if {$revision eq "vxr_b"} {
     set moved {}
     dict for {name place} $pins {
+        if {![dict exists $pins_a $name]} {
+            lappend moved "$name (not in A)"
+            continue
+        }
         lassign $place x y layer
         lassign [dict get $pins_a $name] xa ya layer_a
         if {[string match {desc_*} $name] || [string match {hdr_*} $name]} {
@@ -438,15 +482,16 @@ if {$revision eq "vxr_b"} {
             lappend moved $name
         }
     }
-    verdict [expr {[llength $moved] == 0 && $die_width == $width_a}] "pins against A" \
-        "[llength $moved] moved [lrange $moved 0 4]"
+    verdict [expr {[llength $moved] == 0 && [dict size $pins] == [dict size $pins_a] && $die_width == $width_a}] \
+        "pins against A" "[llength $moved] of [dict size $pins] moved, A has [dict size $pins_a] [lrange $moved 0 4]"
     set shifted {}
     dict for {name place} $macros {
-        if {$place ne [dict get $macros_a $name]} {
+        if {![dict exists $macros_a $name] || $place ne [dict get $macros_a $name]} {
             lappend shifted $name
         }
     }
-    verdict [expr {[llength $shifted] == 0}] "macros against A" "[llength $shifted] moved [lrange $shifted 0 3]"
+    verdict [expr {[llength $shifted] == 0 && [dict size $macros] == [dict size $macros_a]}] "macros against A" \
+        "[llength $shifted] of [dict size $macros] moved, A has [dict size $macros_a] [lrange $shifted 0 3]"
 }
 
 # ----------------------------------------------------------------------------
@@ -488,6 +533,11 @@ verdict [expr {$flow_settings::supply_layers eq $target(supply_layers) && $top_s
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+if {$stage eq "floorplan"} {
+    not_applicable "scan chains" "stitched at global placement"
+    finish
+}
+
 # Chains are traced through buffers, delay cells and inverters that repair
 # may have put on the scan path. Repair strings long buffer chains on the
 # high-fanout scan enable, so the trace depth is generous.
@@ -648,8 +698,4 @@ verdict [expr {[llength $chain_faults] == 0 && [llength $lengths] == $target(cha
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-if {$failures} {
-    puts "check_floorplan $revision: $failures failures"
-    exit 1
-}
-puts "check_floorplan $revision: clean"
+finish

@@ -50,8 +50,9 @@ module vxr_tb;
   localparam int  CLEAR_CYCLES    = 256;
   localparam int  READY_LIMIT     = 260;
   localparam int  CONFIG_BEHIND_DATA = 6;
+  localparam int  SHIFT_CYCLES    = 100;
 
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_TOGGLE} ready_mode_e;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_TOGGLE, READY_THIRD} ready_mode_e;
 
   real         period_ns;
   string       test_name;
@@ -93,12 +94,17 @@ module vxr_tb;
   bit           reset_window;
   longint       reset_fall_edge;
   longint       reset_rise_edge;
+  longint       ready_rise_edge;
   int           resets_done;
+  int           lost_transfers;
+  bit           scan_window;
+  int           shifts_done;
   bit           hold_pending;
   logic [511:0] held_data;
 
   ready_mode_e  ready_mode;
   int           ready_percent;
+  longint       ready_origin;
   bit           ready_low_edges [longint];
   longint       ready_low_until;
 
@@ -187,6 +193,7 @@ module vxr_tb;
         READY_HIGH:   ready = 1'b1;
         READY_LOW:    ready = 1'b0;
         READY_RANDOM: ready = ready_random.chance(ready_percent);
+        READY_THIRD:  ready = (edge_count + 1 - ready_origin) % 3 == 2;
         default:      ready = !hdr_ready;
       endcase
       if (ready_low_edges.exists(edge_count + 1) || edge_count + 1 <= ready_low_until) ready = 1'b0;
@@ -238,6 +245,7 @@ module vxr_tb;
     if (rst_n !== 1'b1 && !reset_low) begin
       reset_low       = 1;
       reset_window    = 1;
+      scan_window     = 0;
       reset_fall_edge = edge_count;
       hold_pending    = 0;
       expected.delete();
@@ -246,28 +254,48 @@ module vxr_tb;
       reset_low       = 0;
       reset_rise_edge = edge_count;
     end
-    settling = reset_window && edge_count < reset_fall_edge + 3;
+
+    // The synchronizer's second stage takes the fall at the second edge, so
+    // the block is in reset from the cycle after it on. Transfers at the
+    // first two edges are taken before the reset and lost without output.
+    settling = reset_window && edge_count < reset_fall_edge + 2;
     if (!settling) checks_on = 1;
     if (!checks_on) return;
 
+    // Scan shift
+    if (scan_en === 1'b1 && !scan_window) begin
+      scan_window  = 1;
+      hold_pending = 0;
+      shifts_done++;
+      expected.delete();
+      $display("shift %0d: scan_en rose for edge %0d, hdr_valid %b", shifts_done, edge_count, hdr_valid);
+    end
+
     // Output levels
-    if ($isunknown({hdr_valid, desc_ready, scan_out}))
+    if (!scan_window && $isunknown({hdr_valid, desc_ready, scan_out}))
       fail($sformatf("unknown value on a control output: hdr_valid %b desc_ready %b scan_out %b",
                      hdr_valid, desc_ready, scan_out));
-    if (scan_out !== 16'h0) fail($sformatf("scan_out is %h with scan_en at 0", scan_out));
+    if (scan_en !== 1'b1 && scan_out !== 16'h0)
+      fail($sformatf("scan_out is %h with scan_en at 0", scan_out));
+
+    // A shift leaves the state arbitrary, so the outputs mean nothing until
+    // the next reset.
+    if (scan_window) return;
 
     // Reset and table clear
     if (reset_window) begin
       in_reset = reset_low || edge_count <= reset_rise_edge + 1;
       if (!settling && in_reset && (hdr_valid || desc_ready))
-        fail($sformatf("hdr_valid %b desc_ready %b while reset is asserted", hdr_valid, desc_ready));
+        fail($sformatf("hdr_valid %b desc_ready %b while reset is asserted, in the cycle after edge %0d of the reset",
+                       hdr_valid, desc_ready, edge_count - reset_fall_edge));
       if (!reset_low) begin
         since_rise = edge_count - reset_rise_edge;
         if (desc_ready) begin
           if (since_rise < CLEAR_CYCLES)
             fail($sformatf("desc_ready rose %0d cycles after rst_n, before a %0d-cycle table clear",
                            since_rise, CLEAR_CYCLES));
-          reset_window = 0;
+          reset_window    = 0;
+          ready_rise_edge = edge_count;
           resets_done++;
           $display("reset %0d: desc_ready rose %0d cycles after rst_n", resets_done, since_rise);
         end else if (since_rise > READY_LIMIT) begin
@@ -308,8 +336,15 @@ module vxr_tb;
     if (!reset_window && config_fire_edge == edge_count - 1 && desc_ready === 1'b1)
       fail("desc_ready 1 in the cycle after a configuration packet was accepted");
     if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
-      if (reset_window) fail("descriptor accepted during reset");
-      accept_descriptor();
+      if (settling) begin
+        lost_transfers++;
+        desc_fire_edge = edge_count;
+      end else begin
+        if (reset_window)
+          fail($sformatf("descriptor accepted during reset, at edge %0d of the reset",
+                         edge_count - reset_fall_edge + 1));
+        accept_descriptor();
+      end
     end
     if (!reset_window && desc_ready !== 1'b1 && expected.size() != 0) desc_ready_low_busy++;
 
@@ -355,6 +390,13 @@ module vxr_tb;
     ready_percent = percent;
   endtask
 
+  function automatic void forget_tables();
+    domains.delete();
+    entries.delete();
+    occupied.delete();
+    record_endpoints.delete();
+  endfunction
+
   task automatic apply_reset(int low_cycles, bit offer, logic [191:0] desc);
     set_ready(READY_LOW);
     rst_n      = 1'b0;
@@ -366,10 +408,7 @@ module vxr_tb;
     end else begin
       do tick(); while (reset_window);
     end
-    domains.delete();
-    entries.delete();
-    occupied.delete();
-    record_endpoints.delete();
+    forget_tables();
   endtask
 
   function automatic void expect_result(int id, outcome_e outcome, int value = -1);
@@ -1570,6 +1609,91 @@ module vxr_tb;
     end
   endtask
 
+  // Reset entered from idle, a context write offered just after the edge at
+  // which the synchronized reset is asserted and held until it is taken
+  task automatic reset_with_offer(int row_index, output int domain);
+    logic [63:0]  row;
+    logic [191:0] packet;
+    longint       fall;
+    int           id;
+
+    quiesce();
+    if (desc_ready !== 1'b1 || hdr_ready !== 1'b1 || hdr_valid !== 1'b0)
+      fail("stimulus check: block not idle before the reset");
+    row    = context_data(fresh_vni(), 1, 0, 0, 3, 8'd0, 8'd255);
+    packet = config_op_desc(OP_WRITE, TABLE_CONTEXT, row_index, 0, {random.next(), row});
+    id     = accepted_desc.size();
+
+    fall  = edge_count + 1;
+    rst_n = 1'b0;
+    tick(2);
+    desc_data  = packet;
+    desc_valid = 1'b1;
+    tick(4);
+    rst_n = 1'b1;
+    while (accepted_desc.size() == id) tick();
+    desc_valid = 1'b0;
+
+    if (reset_fall_edge != fall) fail("stimulus check: rst_n fall not seen at the planned edge");
+    if (accept_edge[id] != ready_rise_edge)
+      fail($sformatf("packet offered in reset taken at cycle %0d, desc_ready rose at cycle %0d",
+                     accept_edge[id], ready_rise_edge));
+    expect_result(id, OUT_REPLY, STATUS_OK);
+    quiesce();
+    if (first_out_edge[id] < 0) fail("no reply to the packet offered in reset");
+    $display("packet offered in reset: taken %0d cycles after rst_n fell, reply %0d cycles later",
+             accept_edge[id] - fall + 1, first_out_edge[id] - accept_edge[id]);
+
+    // Read back through the scoreboard
+    config_op(OP_READ, TABLE_CONTEXT, row_index, 0, '0);
+    if (model.words[0][63:0] !== row) fail("stimulus check: context write missing from the model");
+    quiesce();
+    domains.push_back('{slot: row_index, vni: row[62:39], row: row});
+    domain = domains.size() - 1;
+  endtask
+
+  // Reset entered while unicast drops stream in at one a cycle, the
+  // descriptor on offer then held until the clear is done
+  task automatic reset_while_flowing(int domain);
+    longint fall;
+    int     lost;
+    int     id;
+
+    set_ready(READY_HIGH);
+    quiesce();
+    desc_data  = make_miss(domain);
+    desc_valid = 1'b1;
+    repeat (24) begin
+      tick();
+      if (desc_fire_edge == edge_count) desc_data = make_miss(domain);
+    end
+    if (accept_edge[last_id] != edge_count || accept_edge[last_id - 15] != edge_count - 15)
+      fail("stimulus check: descriptors not flowing at one a cycle before the reset");
+
+    lost  = lost_transfers;
+    id    = accepted_desc.size();
+    fall  = edge_count + 1;
+    rst_n = 1'b0;
+    repeat (5) begin
+      tick();
+      if (desc_fire_edge == edge_count) desc_data = make_miss(domain);
+    end
+    rst_n = 1'b1;
+    while (accepted_desc.size() == id) tick();
+    desc_valid = 1'b0;
+
+    if (reset_fall_edge != fall) fail("stimulus check: rst_n fall not seen at the planned edge");
+    if (lost_transfers - lost != 2)
+      fail($sformatf("%0d descriptors taken in the two cycles before the reset, 2 expected",
+                     lost_transfers - lost));
+    if (accept_edge[id] != ready_rise_edge)
+      fail($sformatf("descriptor held through reset taken at cycle %0d, desc_ready rose at cycle %0d",
+                     accept_edge[id], ready_rise_edge));
+    expect_result(id, OUT_DROP, 1);
+    quiesce();
+    forget_tables();
+  endtask
+
   task automatic run_reset();
     domain_t old_domains [$];
     entry_t  old_entries [$];
@@ -1577,6 +1701,10 @@ module vxr_tb;
     int      domain;
     int      id;
     int      lost;
+
+    // Reset entry
+    reset_with_offer(77, domain);
+    reset_while_flowing(domain);
 
     standard_setup(6, '{3, 5, 10}, 24);
     for (int q = 0; q < 3; q++)
@@ -1651,6 +1779,58 @@ module vxr_tb;
     set_ready(READY_HIGH);
     standard_setup(3, '{2, 3}, 8);
     repeat (100) send(make_mixed(60, 30, 10));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: scan
+  // --------------------------------------------------------------------------
+
+  // Every clock gate is open in shift, so a word held at the output changes
+  // under hdr_valid. scan_en falls two cycles before the reset pulse, so the
+  // state is still arbitrary for a while with scan_en at 0.
+  task automatic scan_shift(int cycles);
+    desc_valid   = 1'b0;
+    ready_origin = edge_count + 1;
+    set_ready(READY_THIRD);
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      scan_in = 16'(random.next());
+      tick();
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    tick(2);
+    apply_reset(2, 0, '0);
+    set_ready(READY_HIGH);
+  endtask
+
+  task automatic run_scan();
+    standard_setup(6, '{3, 4}, 16);
+    quiesce();
+
+    // Reply words held at the output
+    set_ready(READY_LOW);
+    repeat (4) config_op(OP_READ, TABLE_STATUS, 0, 0, '0);
+    tick(8);
+    if (hdr_valid !== 1'b1) fail("stimulus check: no reply word held before the shift");
+    scan_shift(SHIFT_CYCLES);
+
+    standard_setup(8, '{3, 10, 2, 0}, 32, 5);
+    set_ready(READY_RANDOM, 80);
+    repeat (300) send(make_mixed(60, 30, 10));
+    set_ready(READY_HIGH);
+    quiesce();
+
+    // Shift entered with floods in flight
+    set_ready(READY_RANDOM, 30);
+    present_until(edge_count + 20);
+    scan_shift(SHIFT_CYCLES / 2);
+
+    standard_setup(6, '{3, 5}, 24);
+    set_ready(READY_TOGGLE);
+    repeat (200) send(make_mixed(50, 40, 10));
+    set_ready(READY_HIGH);
+    $display("scan: %0d shifts, each followed by a reset", shifts_done);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1836,11 +2016,16 @@ module vxr_tb;
     reset_window        = 0;
     reset_fall_edge     = 0;
     reset_rise_edge     = 0;
+    ready_rise_edge     = 0;
     resets_done         = 0;
+    lost_transfers      = 0;
+    scan_window         = 0;
+    shifts_done         = 0;
     hold_pending        = 0;
     held_data           = '0;
     ready_mode          = READY_LOW;
     ready_percent       = 50;
+    ready_origin        = 0;
     ready_low_until     = 0;
     tag_counter         = 0;
     handle_counter      = 0;
@@ -1880,6 +2065,7 @@ module vxr_tb;
       "ecc":           run_ecc();
       "multicast":     run_multicast();
       "reset":         run_reset();
+      "scan":          run_scan();
       "random":        run_random();
       "sweep":         run_sweep();
       default:         fail($sformatf("unknown test '%s'", test_name));

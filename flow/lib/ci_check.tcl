@@ -3,9 +3,7 @@
 # ----------------------------------------------------------------------------
 # Run with MODE=flow, func or shift. Fails on a constraint that matches
 # nothing, an unconstrained endpoint, an illegal macro or an unconnected
-# supply. Shift mode is not checked for unconstrained endpoints: OpenSTA
-# passes no edge through a clock gate whose test enable is held at 1, so the
-# gated registers look unclocked there although they are not.
+# supply.
 
 source flow/lib/common.tcl
 
@@ -42,31 +40,33 @@ verdict [expr {[llength $unmatched] == 0}] "sdc $mode" \
 # A bounded asynchronous input (set_max_delay with no input delay) is reported
 # unconstrained by check_setup, so an endpoint with a finite max-delay path is
 # accepted.
-if {$mode ne "shift"} {
-    estimate_parasitics -placement
-    utl::redirectStringBegin
-    check_setup -verbose -unconstrained_endpoints
-    set report [utl::redirectStringEnd]
-    set open {}
-    foreach line [split $report \n] {
-        if {![regexp {^\s+(\S+)$} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        set bounded 0
-        foreach path_end [find_timing_paths -to $pin -path_delay max] {
-            if {[$path_end slack] < 1e29} {
-                set bounded 1
-            }
-        }
-        if {!$bounded} {
-            lappend open $name
+#
+# In shift mode the clock gates pass scan_clk because its constraints leave
+# scan_en free. A case analysis of 1 on scan_en stops OpenSTA's clock at every
+# gate, and the gated registers' pins would then fail here as unconstrained.
+estimate_parasitics -placement
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints
+set report [utl::redirectStringEnd]
+set open {}
+foreach line [split $report \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    set bounded 0
+    foreach path_end [find_timing_paths -to $pin -path_delay max] {
+        if {[$path_end slack] < 1e29} {
+            set bounded 1
         }
     }
-    verdict [expr {[llength $open] == 0}] "unconstrained $mode" \
-        "[llength $open] endpoints [lrange $open 0 9]"
+    if {!$bounded} {
+        lappend open $name
+    }
 }
+verdict [expr {[llength $open] == 0}] "unconstrained $mode" \
+    "[llength $open] endpoints [lrange $open 0 9]"
 
 # ----------------------------------------------------------------------------
 # Macros

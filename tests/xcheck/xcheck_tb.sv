@@ -16,8 +16,10 @@ module xcheck_tb;
 
   import xcheck_pkg::*;
 
+  // The synchronizer's second stage takes the reset at the second edge, and
+  // desc_ready and hdr_valid must be 0 from the cycle after it.
   localparam int RESET_CYCLES = 8;
-  localparam int CHECK_START  = 4;
+  localparam int CHECK_START  = 2;
   localparam int READY_LIMIT  = 300;
   localparam int IDLE_CYCLES  = 300;
   localparam int DRAIN_CYCLES = 200;

@@ -76,8 +76,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the bench, line and branch coverage and the mutants through the
 sign-off command, revision A through global placement with its constraint
-checks, early sign-off of both revisions, and the floorplan check (also on
-a bad case that it must reject). The whole flow and sign-off:
+checks in the flow, func and shift modes, revision B through its floorplan,
+and early sign-off of both. The floorplan check then runs on A's globally
+placed database and on B's floorplan database, where it reports the parts
+that need placement as N/A, each beside a bad case that it must reject. The
+whole flow and sign-off:
 
     make signoff
 
