@@ -109,6 +109,31 @@ read_sdc_on_parasitics {estimate_parasitics -global_routing}
 set block [ord::get_db_block]
 set placed_before [$block getInsts]
 global_route -start_incremental
+
+# The final route can take back what the first repair gave. In run 51
+# revision B left this stage at -42.3 ps at SS (A at +19.4 ps), on the
+# replicator's list write data, whose wire crosses the block twice when
+# routed again. Setup is repaired again, to the same margin, only when the
+# final route reads below zero, so that a route which reads zero or more
+# keeps its cells where they are. Resized cells are left free for the
+# legalization below.
+set final_setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+if {$final_setup < 0.0} {
+    puts [format "Setup on the final route: %.1f ps at SS, repaired again" $final_setup]
+    set masters [dict create]
+    foreach inst $placed_before {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+    set placed_before {}
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+            lappend placed_before $inst
+        }
+    }
+}
+
 repair_timing -hold -hold_margin $final_hold_margin -setup_margin $hold_setup_guard
 set locked {}
 foreach inst $placed_before {
