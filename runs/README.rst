@@ -159,6 +159,17 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 49    A         final, sign-off     12.7       --          1.2        --        0      --          make signoff (d64e61d), PASS
 49    B         final, sign-off     1.2        --          4.6        --        0      --          make signoff (d64e61d), PASS
 50    A, B      release run         --         --          --         --        --     --          signoff run --release (d99a5d1), PASS
+51    A         tree                5.7        0.0         2.2        --        --     --          make signoff (923d4a0)
+51    B         tree                13.2       0.0         0.3        --        --     --          make signoff (923d4a0)
+51    A         global route        19.4       0.0         14.2       0         --     40,752      make signoff (923d4a0)
+51    B         global route        -42.3      -262.3      13.9       0         --     --          make signoff (923d4a0)
+51    B         global route        39.8       0.0         13.9       0         --     40,924      make REV=vxr_b global-route (f4c8a12)
+51    A         detailed route      -5.9       -14.0       -0.3       --        0      40,752      make signoff (923d4a0)
+51    A         ECO, held route     0.4        0.0         3.0        --        0      40,755      make signoff (923d4a0)
+51    B         detailed route      15.8       0.0         -1.7       --        0      40,924      make REV=vxr_b route (f4c8a12)
+51    B         ECO, held route     16.6       0.0         3.0        --        0      40,929      make REV=vxr_b final (f4c8a12)
+51    A         final, sign-off     0.4        --          3.0        --        0      --          signoff run --record (f4c8a12), PASS
+51    B         final, sign-off     16.6       --          3.0        --        1      --          signoff run --record (f4c8a12), FAIL
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -329,6 +340,18 @@ signoff/REV.toml --release -j 7`` on both revisions side by side at
 commit d99a5d1, on run 49's final databases: SIGNOFF PASS on both, with
 the lock check and the recorded figures compared (A 1,693 s, 15.9 GB;
 B 1,359 s, 10.1 GB; record 25, section 6). Release 1.2 is d99a5d1.
+Run 51 is the layout of both revisions from the RTL of commit 923d4a0,
+which holds ``desc_ready`` at 0 from the first cycle of reset (record
+26). It started as ``make signoff`` from a clean checkout of 923d4a0;
+its orchestrating make was stopped by mistake after A's global route, A
+ran on to its final database, and the rest ran by hand at commit
+f4c8a12, whose global-route stage repairs setup again when its final
+route reads below zero. Revision B's first global-route row is that of
+923d4a0; A's global route, made again at f4c8a12, came out byte for byte
+the same. Revision A signs off (SIGNOFF PASS); revision B fails on 9
+slew pins and one M2 corner-spacing marker, which stand in
+signoff/pending. Its final rows give sign-off's worst at SS (setup) and
+FF (hold).
 
 2. Records
 ==========
@@ -360,6 +383,7 @@ The runs that decided something have a record of their own:
 - 23_tree_port_budget.rst: runs 41 to 47, clock gates kept on their trunk in the tree stage, the port budget measured after each clock edit, and the ECO's repeaters, held route and non-default rules.
 - 24_wire_estimate.rst: run 46, the global-route estimate against the extracted wires of the worst paths, and a calibration of the layer values that was not taken.
 - 25_release_1_2.rst: runs 49 and 50, the ECO's move of a slow clock gate to an earlier trunk net, ``make signoff`` from a clean checkout of the head, its repeat against runs 41 to 47, the SRAM clock lead that the SRAM inputs need, and release 1.2.
+- 26_reset_entry.rst: run 51, ``desc_ready`` held at 0 from the first cycle of reset, the design's checks off in scan shift, revision B's floorplan in CI, the new layout of both revisions, the second setup repair of the global-route stage, and revision B's slew and routing misses.
 
 3. Report excerpts
 ==================
@@ -382,7 +406,8 @@ Release  Commit     Runs                Verdict
 1.2      d99a5d1    49, 50              SIGNOFF PASS on A and B (run 50)
 =======  =========  ==================  ======================================
 
-Release 1.2 is described in record 25 and in the README. The earlier
+No release was made from run 51, since revision B does not sign off
+(record 26). Release 1.2 is described in record 25. The earlier
 releases are described below, as the README gave them.
 
 4.1 Release 1.1

@@ -8,54 +8,58 @@ VNI and inner DA (4,096 entries, SEC-DED per entry), and sends one
 valid/ready link. A miss, a broadcast or a multicast DA is flooded to the
 VNI's endpoint list. Configuration packets on the input link write and
 read every table. The block is flat in ASAP7 at 1.0 GHz with 18 SRAM
-macros, and is laid out twice from one netlist frozen at commit 4f6ab1e:
-revision A (341.28 x 262.44 um), and revision B (341.28 x 222.21 um),
-with a strip removed along the north edge. Ports, timing budgets, scan
-and hand-off views are in doc/integration.rst.
+macros, and is laid out twice from one netlist, synthesized from the RTL
+of commit 923d4a0: revision A (341.28 x 262.44 um), and revision B
+(341.28 x 222.21 um), with a strip removed along the north edge. Ports,
+timing budgets, scan and hand-off views are in doc/integration.rst.
 
-![Revision A, routed and filled (run 49)](runs/vxr_a_final.png)
+![Revision A, routed and filled (run 51)](runs/vxr_a_final.png)
 
-**Release 1.2 is commit d99a5d1, signed off on both revisions.** One
-`make signoff` from a clean checkout of its flow files (commit d64e61d,
-run 49) built both revisions from the RTL in 14,428 s (4 h 0 min, 31.2 GB
-peak), gave **SIGNOFF PASS** on each, and passed every own check beside
-its bad case. `signoff run signoff/REV.toml --release` at d99a5d1 on those
-databases gave **SIGNOFF PASS** on both (run 50). The commits after
-d99a5d1 add records and excerpts only. Record runs/25_release_1_2.rst
-describes both runs.
+**The head is not signed off.** Its RTL (commit 923d4a0) holds
+`desc_ready` at 0 from the first cycle of the synchronized reset, and
+both revisions were laid out again from it in run 51 (record
+runs/26_reset_entry.rst). Revision A gives **SIGNOFF PASS** (run 51).
+Revision B gives **SIGNOFF FAIL** on two items that stand in
+signoff/pending: 9 pins over the 0.32 ns slew limit at SS (worst
+0.432 ns), which the ECO's slew repair did not see because it ran on
+wire-load models, and one M2 corner-spacing marker. Every other check of
+B passes, and so do the project's own checks of both revisions. The last
+signed-off release is 1.2 (commit d99a5d1), whose RTL still takes a
+descriptor in the first cycle of reset.
 
-## Targets and results of release 1.2
+## Targets and results of the head
 
-Sign-off figures are sign-off's own, on its own extraction (run 49, equal
-in run 50). Those on paths through an SRAM, IR and power rest on the
-SRAMs' typical-only view and are estimates. Flow figures are the flow's
-own estimate or extraction. Sign-off's ten worst setup and hold endpoints
-of each mode, with the full worst paths, are cut from run 50's reports in
-runs/vxr_a_worst_paths.txt and runs/vxr_b_worst_paths.txt.
+Sign-off figures are sign-off's own, on its own extraction (run 51,
+`signoff run signoff/REV.toml --record -j 7`). Those on paths through an
+SRAM, IR and power rest on the SRAMs' typical-only view and are
+estimates. Flow figures are the flow's own estimate or extraction.
+Sign-off's ten worst setup and hold endpoints of each mode, with the full
+worst paths, are cut from run 51's reports in runs/vxr_a_worst_paths.txt
+and runs/vxr_b_worst_paths.txt.
 
 | Target | Limit | A | B |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (runs 49, 50) | PASS (runs 49, 50) |
-| Setup at SS, func, 1.0 GHz | >= 0 ps | +12.7 ps (run 49) | +1.2 ps (run 49) |
-| Hold, func, SS / TT / FF | >= 0 ps | +11.7 / +8.5 / +1.2 ps (run 49) | +8.8 / +8.4 / +4.6 ps (run 49) |
-| Shift at 100 MHz, SS | >= 0 ps | +730.9 ps; `scan_en` to `scan_out` +1.48 ns (run 49) | +804.3 ps; +1.43 ns (run 49) |
-| Slew at SS | 0.32 ns | 0.293 ns worst (run 49) | 0.288 ns worst (run 49) |
-| Capacitance | 23.04 fF | 16.28 fF worst (run 49) | 19.14 fF worst (run 49) |
-| Clock-pin slew at TT | 60 ps | 46.2 ps (run 49) | 39.8 ps (run 49) |
-| Port-register skew, SS / TT / FF | 50 ps of the mean | 26.8 / 21.8 / 18.3 ps (run 49) | 45.2 / 32.7 / 26.3 ps (run 49) |
-| Router and DRC deck markers, LVS | 0, clean | 0, 0, clean (run 49) | 0, 0, clean (run 49) |
-| Static IR drop | <= 3% | 1.53% (run 49) | 2.19% (run 49) |
-| Power, bench workload, TT | -- | 186.9 mW (run 49) | 187.1 mW (run 49) |
-| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 49) | 75,835.8 um2 (run 49) |
-| Latency, descriptor to first header | <= 14 cycles | 12 (run 49, bench) | 12 (run 49, bench) |
-| Lookup rate, copy rate | 100% | 100%, 100% (run 49) | 100%, 100% (run 49) |
-| Line and branch coverage | >= 90% | 99.8%, 99.4% (run 49) | 99.8%, 99.4% (run 49) |
-| Mutants caught | 85%, 70% control | 100%, 100% (run 49) | 100%, 100% (run 49) |
-| SLVT share of cells | <= 28% | 1.71% (run 49, `make vt-mix`) | 1.75% (run 49) |
-| Spare cells | about 1% | 544 gates, 1.13% (run 49) | 516 gates, 1.06% (run 49) |
-| Global route: setup SS, hold FF, overflow | >= 0, >= 0, 0 | +20.1, +14.9 ps, 0 (run 49) | +18.7, +14.9 ps, 0 (run 49) |
-| SRAM clock lead at FF, routed | >= lead the SRAM inputs need (design plan) | 46.9 ps, needs 30.8 ps (run 49) | 44.6 ps, needs 26.5 ps (run 49) |
-| `make signoff` from a clean checkout | 6 hours | 14,428 s, 4 h 0 min (run 49) | (one run for both) |
+| Sign-off verdict | SIGNOFF PASS | PASS (run 51) | FAIL, slew and one routing marker (run 51) |
+| Setup at SS, func, 1.0 GHz | >= 0 ps | +0.4 ps (run 51) | +16.6 ps (run 51) |
+| Hold, func, SS / TT / FF | >= 0 ps | +4.7 / +6.8 / +3.0 ps (run 51) | +6.6 / +10.0 / +3.0 ps (run 51) |
+| Shift at 100 MHz, SS | >= 0 ps | +819.2 ps; `scan_en` to `scan_out` +1.50 ns (run 51) | +880.1 ps; +1.49 ns (run 51) |
+| Slew at SS | 0.32 ns | 0.288 ns worst (run 51) | **0.432 ns worst, 9 pins over** (run 51, pending) |
+| Capacitance | 23.04 fF | 19.52 fF worst (run 51) | 15.58 fF worst (run 51) |
+| Clock-pin slew at TT | 60 ps | 40.7 ps (run 51) | 44.0 ps (run 51) |
+| Port-register skew, SS / TT / FF | 50 ps of the mean | 24.4 / 17.2 / 15.3 ps (run 51) | 44.4 / 38.9 / 35.2 ps (run 51) |
+| Router and DRC deck markers, LVS | 0, clean | 0, 0, clean (run 51) | **1** (M2 corner spacing, pending), 0, clean (run 51) |
+| Static IR drop | <= 3% | 1.53% (run 51) | 2.19% (run 51) |
+| Power, bench workload, TT | -- | 187.0 mW (run 51) | 187.3 mW (run 51) |
+| Die area | A <= 89,566 um2, B <= 75,836 um2 | 89,565.5 um2 (run 51) | 75,835.8 um2 (run 51) |
+| Latency, descriptor to first header | <= 14 cycles | 12 (run 51, bench) | 12 (run 51, bench) |
+| Lookup rate, copy rate | 100% | 100%, 100% (run 51) | 100%, 100% (run 51) |
+| Line and branch coverage | >= 90% | 99.8%, 99.4% (run 51) | 99.8%, 99.4% (run 51) |
+| Mutants caught | 85%, 70% control | 100%, 100% (run 51) | 100%, 100% (run 51) |
+| SLVT share of cells | <= 28% | 1.69% (run 51, `make vt-mix`) | 1.53% (run 51) |
+| Spare cells | about 1% | 544 gates, 1.14% (run 51) | 516 gates, 1.03% (run 51) |
+| Global route: setup SS, hold FF, overflow | >= 0, >= 0, 0 | +19.4, +14.2 ps, 0 (run 51) | +39.8, +13.9 ps, 0 (run 51) |
+| SRAM clock lead at FF, routed | >= lead the SRAM inputs need (design plan) | 30.8 ps, needs 30.7 ps (run 51) | B_LEAD |
+| `make signoff` from a clean checkout | 6 hours | not timed as one run for the head (run 51 was finished by hand, record 26); 14,428 s for release 1.2 (run 49) | (one run for both) |
 
 ## Releases
 
@@ -65,8 +69,8 @@ runs/vxr_a_worst_paths.txt and runs/vxr_b_worst_paths.txt.
 | 1.1 | e0e452f | 35 to 37 | SIGNOFF PASS on A and B (run 37) |
 | 1.2 | d99a5d1 | 49, 50 | SIGNOFF PASS on A and B (run 50) |
 
-The history of runs and releases is in runs/README.rst (run table,
-records, section 4 for the releases).
+No release was made from the head. The history of runs and releases is
+in runs/README.rst (run table, records, section 4 for the releases).
 
 ## Build and sign off
 
@@ -99,6 +103,7 @@ other. Other targets:
 | `make final REV=...` | Fill, final database, GDS and picture; `NO_ECO=1` starts from the route |
 | `make ir REV=vxr_b` | Floorplan IR estimate |
 | `make check-floorplan-final REV=...` | Floorplan, keep-out, pins, SLVT share and scan check of the final database |
+| `make check-floorplan-early REV=vxr_b` | The same check on the floorplan database, with the parts that need placement reported as N/A (CI) |
 | `make sim-depths` | Every bench run at queue depths 4, 8 and 16, with the project's SRAM models |
 | `make xcheck` | Four-state reset check of the RTL (Icarus) |
 | `make scan-sim REV=...` | Shift through all 16 chains of the final netlist |
@@ -126,43 +131,47 @@ of it.
 
 ## Open
 
-- Thin margins: setup +1.2 ps at SS on B, hold +1.2 ps at FF on A, and
-  B's output-link port registers at 45.2 ps against 50 ps (run 49).
-- Setup falls by 32 to 34 ps between global and detailed route (A +20.1
-  to -12.2 ps, B +18.7 to -15.4 ps, run 49), and the ECO closes it. A fit
-  of the layer values to the extracted wires did not bring the estimate
-  within 10 ps and is not in the flow (record runs/24_wire_estimate.rst).
+- Revision B fails sign-off on slew (9 pins over 0.32 ns at SS, worst
+  `_45771_/B` at 0.432 ns) and on one M2 corner-spacing marker (run 51);
+  both stand in signoff/pending. The ECO's `repair_design` runs inside
+  an incremental global route with no parasitics estimate (EST-0027), so
+  it judges the nets on wire-load models: in run 51 it reported all 62
+  slew misses of B's routed database repaired and its extraction still
+  read 9. The same repair run again on B's ECO database, in a scratch
+  copy, reported 20 nets repaired with no cell added or resized (record
+  26, section 7). The ECO's slew repair must see the extracted wires.
+- Thin margins: setup +0.4 ps at SS on A, hold +3.0 ps at FF on both,
+  B's output-link port registers at 44.4 ps against 50 ps, and A's SRAM
+  lead 30.8 ps at FF against the 30.7 ps that its inputs need (run 51).
+- Setup falls by 24 to 25 ps between global and detailed route (A +19.4
+  to -5.9 ps, B +39.8 to +15.8 ps, run 51), against the aim of 10 ps; the
+  ECO closes it. Record 24's calibration of the layer values is not in
+  the flow.
+- Run 51 is not one timed `make signoff`: its orchestrating make was
+  stopped by mistake and the remaining steps ran by hand (record 26), so
+  the clean-checkout turnaround of the head is not measured.
 - The flow's timing reads its own SPEF with no wire on nets named after
   their driving instance (SRAM delay chains, branch delay buffers, clock
   splits, spare ties). Sign-off's extraction keeps those wires (record
   runs/25_release_1_2.rst, section 5, looked at on B only).
-- Clock gates that are the only loads of a net and all over the ECO's
-  55 ps target at SS are neither split nor moved: B's ingress gates on
-  `delaynet_7_core_clk` read 56.7 to 58.6 ps at SS in the flow, while
-  sign-off's worst clock pin at TT is 39.8 ps (run 49).
-- Revision B's layout repeats in content but not byte for byte: from
-  placement on its database files differ from runs 42 to 47 in 37 to 175
-  bytes, with DEF, SPEF and reports equal (record 25,
-  section 3), so its stage stamps after placement differ between runs.
+- Repeatability of the head's layouts was not compared between runs.
 - `flow/lib/clock.tcl` and `scripts/clock_figures.tcl` still cite the
   former 50 ps SRAM lead of the design plan in a comment and an INFO
-  line; they are left as they are so that release 1.2's stage stamps
-  stay unchanged. The ECO's trunk-tap choice repeats the candidate search
-  of the tree stage's branch balance in `flow/lib/eco.tcl` for the same
-  reason.
-- The held ECO route needed all three of its rounds on B (run 49); a
-  marker left after the third falls back to a route of the whole block
-  (about 100 minutes and 30 GB).
+  line, and the ECO's trunk-tap choice repeats the candidate search of
+  the tree stage's branch balance in `flow/lib/eco.tcl`. A change to
+  either file makes both revisions' tree or ECO stages run again.
+- The held ECO route needed two rounds on both revisions in run 51, the
+  first on B taking 1,505 s; a marker left after the third round falls
+  back to a route of the whole block (about 100 minutes and 30 GB).
 - Per-revision clock and ECO files: the revisions share every tree and
   ECO setting, so each has only its floorplan file (flow/vxr_a/,
   flow/vxr_b/).
-- No `signoff/pending` row and no 'tool:' row; no locked limit misstates
-  the requirements.
+- No 'tool:' row; no locked limit misstates the requirements.
 
 ## Documents
 
 - `doc/plan.rst`: the plan, with floorplan, clocking, power and sizes.
 - `doc/interface.rst`: ports, bit fields, tables and behaviour, the reference for verification.
-- `doc/integration.rst`: integration notes with release 1.2's figures.
+- `doc/integration.rst`: integration notes with the head's figures (run 51).
 - `doc/design_review.rst`: review findings and the test or run of each.
 - `runs/`: run table, records, report excerpts and the layout pictures.
