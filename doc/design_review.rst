@@ -100,10 +100,10 @@ figures are in the run records.
      - Medium
      - The SRAM branch arrives early at FF by at least the lead that
        the SRAM inputs need, derived from sign-off's worst SRAM-input
-       hold slack at FF (design plan, section on the clock tree: 30.8 ps
-       on A and 26.5 ps on B, against routed least leads of 46.9 and
-       44.6 ps, run 49), and inputs driven from a register beside a
-       macro get a hold buffer (379 on A, 382 on B).
+       hold slack at FF (design plan, section on the clock tree: 30.7 ps
+       on A and 25.5 ps on B, against routed least leads of 30.8 and
+       45.9 ps, run 51), and inputs driven from a register beside a
+       macro get a hold buffer (380 on A, 380 on B, run 51).
      - Sign-off hold at FF on every SRAM input, and the table of each
        SRAM's lead, worst input hold slack and hold buffers
        (``scripts/sram_lead_need.py``, runs/vxr_a_sram_lead.txt and

@@ -15,16 +15,28 @@ Divider-VXR interface and registers document, and the floorplan and
 clocking in the Divider-VXR design plan.
 
 Every measured figure below names the run that gave it; the run table is
-runs/README.rst. These notes describe release 1.2 (commit d99a5d1). Its
-final databases were built by one ``make signoff`` from a clean checkout
-of commit d64e61d (run 49), which also signed both revisions off
-(``signoff run signoff/REV.toml --record``) and ran the project's own
-checks (floorplan, scan shift, spare cells, Vt mix, views, pins and clock
-figures) on them. The release run (``--release``, run 50) gave SIGNOFF
-PASS on the same databases. The figures below are those of run 49 unless
-a row says otherwise. Releases 1.0 (commit b3d37b2) and 1.1 (commit
-e0e452f) were built on earlier layouts of the same netlist, outlines,
-pins and grid.
+runs/README.rst. These notes describe the layouts of the head, built in
+run 51 from the RTL of commit 923d4a0, which holds ``desc_ready`` at 0
+from the first cycle of the synchronized reset. Run 51 started as one
+``make signoff`` from a clean checkout of commit 923d4a0 and was
+finished by the same make targets at commit f4c8a12. That commit changes
+only the global-route stage, and revision A's global route made again
+with it is the same byte for byte. Run 51 also ran sign-off on both
+revisions (``signoff run signoff/REV.toml --record``) and ran the
+project's own checks (floorplan, scan shift, spare cells, Vt mix, views,
+pins and clock figures) on them. The figures below are those of run 51
+unless a row says otherwise.
+
+Revision A gives SIGNOFF PASS in run 51. Revision B gives SIGNOFF FAIL
+in run 51 on two items, which stand pending. They are the slew limit,
+with 9 pins over 0.32 ns at SS, and one routing marker on M2 (section
+4.3). Every other check of B passes, and the project's own checks pass
+on both revisions. The head is therefore not signed off, and no release
+was made from run 51. The last signed-off release is 1.2 (commit
+d99a5d1, runs 49 and 50). It was built from the RTL before the
+reset-entry change, which still takes a descriptor in the first cycle of
+reset. Releases 1.0, 1.1 and 1.2 were built on earlier layouts of the
+same outlines, pins and grid.
 
 1. Outline and keep-out
 =======================
@@ -34,7 +46,7 @@ and east pins. Revision B is 40.23 um lower. The outlines are given in
 the following table, as read from the final databases.
 
 ============================  ========================  ========================
-Item                          Revision A (run 49)       Revision B (run 49)
+Item                          Revision A (run 51)       Revision B (run 51)
 ============================  ========================  ========================
 Die (um)                      0, 0 to 341.28, 262.44    0, 0 to 341.28, 222.21
 Die area (um^2)               89,565.5                  75,835.8
@@ -42,11 +54,11 @@ Core (um)                     2.16, 2.16 to 339.12,     2.16, 2.16 to 339.12,
                               260.28                    220.05
 Core area (um^2)              86,976.1                  73,420.2
 Keep-out (um)                 0, 0 to 85.32, 52.65      0, 0 to 85.32, 52.65
-Whole-core utilization        46.88%                    55.61%
+Whole-core utilization        46.86%                    55.75%
 ============================  ========================  ========================
 
 The whole-core utilization counts standard cells, taps and macros over
-the core (``make check-floorplan-final`` on the final databases, run 49).
+the core (``make check-floorplan-final`` on the final databases, run 51).
 The same check gives the specification's starting utilization, the
 synthesized cells and the macros over the core outside the keep-out,
 46.01% in A and 55.03% in B.
@@ -66,7 +78,7 @@ Every pin is a rectangle at the die edge. West and east pins sit on M4
 tracks (0.012 + 0.048 k um) and north pins on M5 tracks. West and east
 pins have the same coordinates in both revisions. North pins keep their
 x and move with the north edge. The sides are summarized in the
-following table (final databases of run 49; ``make pins``
+following table (final databases of run 51; ``make pins``
 writes the full list to runs/pins_a_b.txt).
 
 =======  =====  ======  ===================  ======================================
@@ -147,37 +159,38 @@ One clock tree is rooted at ``clk``. The SRAM clock pins hang on their
 own branch ahead of the registers, so that the SRAMs, whose outputs are
 late, are clocked early. The routed trees' figures are given in the
 following table. Arrival and spread are measured on the final databases
-with the SPEF of the views (``make clock-figures``, run 49; copies in
+with the SPEF of the views (``make clock-figures``, run 51; copies in
 runs/vxr_a_clock_final.txt and runs/vxr_b_clock_final.txt), and the
-port-register skew and clock-pin slew are sign-off's (run 49). The SRAM
+port-register skew and clock-pin slew are sign-off's (run 51). The SRAM
 lead is the mean register arrival less an SRAM clock pin's arrival; the
 design plan asks for at least the lead that the SRAM inputs need, which
 it derives from sign-off's hold slack on those inputs.
 
 =========================================  ===========  ===========
-Figure (run 49)                            A            B
+Figure (run 51)                            A            B
 =========================================  ===========  ===========
-Register mean clock arrival, SS (ps)       410.5        411.4
-Register mean clock arrival, FF (ps)       250.9        251.1
-Register arrival spread, SS (ps)           104.9        113.7
-Register arrival spread, FF (ps)           69.4         77.8
-Least SRAM lead, SS (ps)                   63.5         62.6
-Least SRAM lead, FF (ps)                   46.9         44.6
-Lead the SRAM inputs need, FF (ps)         30.8         26.5
-Port-register skew, func, SS (ps)          26.8         45.2
-Clock-pin slew, TT (ps), limit 60          46.2         39.8
+Register mean clock arrival, SS (ps)       407.5        417.4
+Register mean clock arrival, FF (ps)       249.5        253.0
+Register arrival spread, SS (ps)           90.6         120.1
+Register arrival spread, FF (ps)           64.2         95.1
+Least SRAM lead, SS (ps)                   42.7         63.9
+Least SRAM lead, FF (ps)                   30.8         45.9
+Lead the SRAM inputs need, FF (ps)         30.7         25.5
+Port-register skew, func, SS (ps)          24.4         44.4
+Clock-pin slew, TT (ps), limit 60          40.7         44.0
 =========================================  ===========  ===========
 
 The SRAM lead figures rest on the SRAMs' typical-only view (section 10).
 The lead that the SRAM inputs need is each SRAM's lead less sign-off's
 worst hold slack on its inputs at FF, the largest over the SRAMs
 (``scripts/sram_lead_need.py``; runs/vxr_a_sram_lead.txt and
-runs/vxr_b_sram_lead.txt). It counts with the 379 (A) and 382 (B) hold
-buffers in front of SRAM inputs, nearly all on the write data of the
-replicator's record SRAMs, which set the need on both revisions. The
-routed leads cover it by 16.1 ps (A) and 18.1 ps (B). Sign-off sets no
-limit on the lead; timing into and out of the SRAMs passes on both
-revisions (section 4.3).
+runs/vxr_b_sram_lead.txt). It counts with the 380 hold buffers in front
+of SRAM inputs on each revision, nearly all on the write data of the
+replicator's record SRAMs. The need is set on both revisions by the
+record SRAM ``u_replicator.u_record2``, through its write data on A and
+through its chip enable on B. The routed leads cover it by 0.1 ps (A)
+and 20.4 ps (B). Sign-off sets no limit on the lead, and timing into and
+out of the SRAMs passes on both revisions (section 4.3).
 
 ``rst_n`` is an asynchronous, active-low input. It reaches only the
 first stage of a two-flop synchronizer (``u_reset_sync``), and every
@@ -254,38 +267,54 @@ mode.
 4.3 Status
 ----------
 
-Both revisions are signed off: SIGNOFF PASS on A and on B in run 49
-(``make signoff`` from a clean checkout of commit d64e61d), and again in
-the release run (``--release``, run 50) at release 1.2, commit d99a5d1.
-The timing figures of run 49 are given in the following table, worst over
-each mode's endpoints. Paths through an SRAM are estimates (section 10).
-The ten worst setup and hold endpoints of each mode, with the full worst
-paths, are cut from sign-off's reports of run 50 in
+Revision A is signed off in run 51 (SIGNOFF PASS). Revision B fails
+sign-off in run 51 (SIGNOFF FAIL) on the two items given in the
+following table, which stand pending. Every other check of B passes.
+
+==========  ==========================================================
+Item        Result of revision B (run 51)
+==========  ==========================================================
+Slew        9 pins over the 0.32 ns limit at SS, the worst ``_45771_/B``
+            at 0.432 ns. 2 pins are over at TT and at FF, the worst
+            also ``_45771_/B`` (0.398 ns at TT, 0.381 ns at FF). Both
+            modes give the same figures.
+Routing     One M2 corner-spacing marker between net ``_04972_`` and
+            ``context_read_row[46]_reg`` at (139.707, 147.627) um.
+==========  ==========================================================
+
+The timing figures of run 51 are given in the following table, worst
+over each mode's endpoints. Paths through an SRAM are estimates
+(section 10). The ten worst setup and hold endpoints of each mode, with
+the full worst paths, are cut from sign-off's reports of run 51 in
 runs/vxr_a_worst_paths.txt and runs/vxr_b_worst_paths.txt.
 
 =================================  ===================  ===================
-Figure (run 49)                    A                    B
+Figure (run 51)                    A                    B
 =================================  ===================  ===================
-Setup, func, SS                    +12.7 ps             +1.2 ps
-Setup, func, TT and FF             +153.3, +223.0 ps    +194.0, +285.7 ps
-Hold, func, SS, TT, FF             +11.7, +8.5, +1.2    +8.8, +8.4, +4.6 ps
-                                   ps
-Setup, shift, SS                   +730.9 ps            +804.3 ps
-``scan_en`` to ``scan_out``,       +1.48 ns             +1.43 ns
+Sign-off verdict                   PASS                 FAIL, slew and one
+                                                        routing marker
+Setup, func, SS                    +0.4 ps              +16.6 ps
+Setup, func, TT and FF             +187.1, +235.8 ps    +192.0, +238.0 ps
+Hold, func, SS, TT, FF             +4.7, +6.8, +3.0     +6.6, +10.0, +3.0
+                                   ps                   ps
+Setup, shift, SS                   +819.2 ps            +880.1 ps
+``scan_en`` to ``scan_out``,       +1.50 ns             +1.49 ns
 shift, SS
-Slew at SS, limit 0.32 ns          0.293 ns worst       0.288 ns worst
-Capacitance, limit 23.04 fF        16.28 fF worst       19.14 fF worst
+Slew at SS, limit 0.32 ns          0.288 ns worst       0.432 ns worst,
+                                                        9 pins over
+Capacitance, limit 23.04 fF        19.52 fF worst       15.58 fF worst
 =================================  ===================  ===================
 
-Revision A's worst setup path runs from ``u_queue.read_pointer[2]_reg``
-to ``u_replicator.current[54]_reg``. Its worst hold path at SS and TT
-runs from ``scan_in[12]`` to the scan input of ``record_data[40]_reg``,
-and at FF from ``result[195]_reg`` to ``u_replicator.current[195]_reg``.
-Revision B's worst setup path runs from ``u_queue.read_pointer[0]_reg``
-to ``u_replicator.current[242]_reg``. Its worst hold path at SS and TT
-runs from ``hdr_ready`` to ``u_egress.skid_write_reg``, and at FF from
-``context_read_row[10]_reg`` to the scan input of
-``u_queue.entry[4296]_reg``.
+Revision A's worst setup path runs from ``u_queue.read_pointer[1]_reg``
+to ``u_replicator.current[158]_reg``. Its worst hold path runs from
+``desc_data[53]`` to ``config_wdata[53]_reg`` at SS, from
+``desc_data[63]`` to ``config_wdata[63]_reg`` at TT, and from
+``count[3]_reg`` to ``u_queue.entry[1556]_reg`` at FF. Revision B's
+worst setup path runs from ``u_replicator.current[275]_reg`` to the
+enable of the clock gate ``u_queue.gen_entry[6].u_gate.u_icg``. Its
+worst hold path runs from ``desc_data[70]`` to ``config_wdata[70]_reg``
+at SS and TT, and from ``u_queue.entry[2518]_reg`` to
+``u_replicator.current[34]_reg`` at FF.
 
 5. Scan
 =======
@@ -294,13 +323,14 @@ Every flip-flop is a scan flip-flop on one of 16 chains, from
 ``scan_in[k]`` to ``scan_out[k]``, stitched in placement order and
 stitched again by clock leaf once the tree is built (section 5.1). The
 chains were traced with ``scripts/scan_chains.tcl`` on copies of the
-final databases (``make scan-sim``, run 49), with the same result in both
+final databases (``make scan-sim``, run 51), with the same result in both
 revisions, as given in the following table. The same target shifts a
 pattern through every chain of the final netlist in simulation (827
-shifts, every chain passed on both revisions in run 49). A chain is inverting when
-the value shifted out is the complement of the value shifted in. The
-kit's scan flops have only a QN output, so every flop inverts, and the
-polarity follows from the length and from the inverters on the links.
+shifts, every chain passed on both revisions in run 51). A chain is
+inverting when the value shifted out is the complement of the value
+shifted in. The kit's scan flops have only a QN output, so every flop
+inverts, and the polarity follows from the length and from the inverters
+on the links.
 
 ==========  ==========  ==============  ==================
 Chains      Flops each  Polarity        Pins
@@ -381,7 +411,7 @@ pads (VDD pads centred at 25 + 50 n um, VSS pads at 50 + 50 n um). A
 feed point lies every 2 um along each M9 strap of the rail under a pad.
 The feed points are listed in signoff/vxr_a.feeds.toml and
 signoff/vxr_b.feeds.toml, written by ``make feeds`` from the final
-databases, and run 49 signed off with them. Their counts are given in
+databases, and run 51 signed off with them. Their counts are given in
 the following table.
 
 ==========  =============  =============  =============  =============
@@ -397,7 +427,7 @@ the drop figures below to hold.
 6.3 Static drop and power
 -------------------------
 
-The static drop was computed by sign-off (run 49) at the power of the
+The static drop was computed by sign-off (run 51) at the power of the
 bench workload at the typical corner, with the specification's SRAM
 powers (9 mW per 256x256, 6 mW per 256x128 and 4 mW per 256x64) added to
 each macro. The SRAM view is typical only, so the drop and the power
@@ -407,14 +437,14 @@ whole 3%, and the chip's own grid may drop only what is left, because
 the drops add. The figures are given in the following table.
 
 ===========================  ==================  ==================
-Figure (run 49)              A                   B
+Figure (run 51)              A                   B
 ===========================  ==================  ==================
 VDD drop                     1.53% (10.7 mV)     2.19% (15.3 mV)
 VSS drop                     1.47% (10.3 mV)     1.67% (11.7 mV)
 Worst place (VDD)            u_context.u_bank2   u_context.u_bank3
 Left for the chip, VDD       1.47% (10.3 mV)     0.81% (5.7 mV)
 Left for the chip, VSS       1.53% (10.7 mV)     1.33% (9.3 mV)
-Power, bench workload, TT    186.9 mW            187.1 mW
+Power, bench workload, TT    187.0 mW            187.3 mW
 SRAM share of the power      171.1 mW            171.1 mW
 Leakage                      2.41 mW             2.41 mW
 ===========================  ==================  ==================
@@ -436,23 +466,23 @@ Provisioning for Future ECOs" (sections "Choosing the Spare Mix" and
 "Tying Off Spares So They Don't Float or Burn Power"). No spare
 flip-flop is placed, because a dont_touch flop stops the tree builder.
 
-The figures of ``make spares-list`` on the final databases (run 49) are
+The figures of ``make spares-list`` on the final databases (run 51) are
 given in the following table (runs/vxr_a_spares.txt and
 runs/vxr_b_spares.txt).
 
 ====================================  ==================  ==================
-Figure (run 49)                       A                   B
+Figure (run 51)                       A                   B
 ====================================  ==================  ==================
 Groups                                136                 129
 ``NAND2x1``, ``NOR2x1``, ``INVx2``,   136 each            129 each
 ``BUFx2`` (``_ASAP7_75t_R``)
 Spare gates                           544                 516
-Share of standard cells               1.13% of 48,052     1.06% of 48,850
+Share of standard cells               1.14% of 47,811     1.03% of 49,901
 Inputs tied low, floating             816, 0              774, 0
 Outputs open                          544                 516
 Groups span x (um)                    11.29 to 338.85     9.34 to 324.81
 Groups span y (um)                    11.07 to 247.86     9.45 to 210.06
-Spacing to the nearest group (um)     17.50 to 18.38      13.50 to 14.37
+Spacing to the nearest group (um)     17.28 to 18.36      13.66 to 14.31
 ====================================  ==================  ==================
 
 The spares are sized at 1.5% of the logic cells present at global
@@ -461,7 +491,7 @@ their share of the final standard cells ends near 1%. The name, master
 and lower-left corner of every spare, with the state of each of its pins,
 are listed in build/REV/reports/spares.txt. The listing fails on a
 floating spare input or on no spares at all, and ``make spares-list-bad``
-shows it reject a copy with one input taken off its tie net (run 49, both
+shows it reject a copy with one input taken off its tie net (run 51, both
 revisions).
 
 8. Vt mix
@@ -471,24 +501,24 @@ Synthesis maps to LVT and RVT, and SLVT enters only through timing
 repair. The specification allows at most 28% of the cells in SLVT, and
 the share is counted over the standard cells, without taps, fillers,
 decaps and macros. The mix of ``make vt-mix`` on copies of the final
-databases (run 49) is given in the following table (runs/vxr_a_vt_mix.txt
+databases (run 51) is given in the following table (runs/vxr_a_vt_mix.txt
 and runs/vxr_b_vt_mix.txt).
 
 ============================  ===========================  ===========================
-Vt (run 49)                   A, cells and area            B, cells and area
+Vt (run 51)                   A, cells and area            B, cells and area
 ============================  ===========================  ===========================
-LVT                           37,756, 6,550.9 um^2         38,107, 6,616.0 um^2
-RVT                           9,472, 1,624.5 um^2          9,886, 1,651.0 um^2
-SLVT                          824, 128.9 um^2              857, 136.6 um^2
-Standard cells                48,052, 8,304.3 um^2         48,850, 8,403.6 um^2
-SLVT share of cells           1.71%                        1.75%
+LVT                           37,537, 6,531.7 um^2         38,265, 6,636.9 um^2
+RVT                           9,465, 1,628.7 um^2          10,874, 1,742.0 um^2
+SLVT                          809, 127.9 um^2              762, 121.7 um^2
+Standard cells                47,811, 8,288.3 um^2         49,901, 8,500.6 um^2
+SLVT share of cells           1.69%                        1.53%
 Taps                          9,979, 291.0 um^2            8,671, 252.8 um^2
-Fillers, all three Vt         1,263,342, 36,599.9 um^2     814,279, 23,507.1 um^2
+Fillers, all three Vt         1,263,750, 36,615.9 um^2     811,090, 23,410.0 um^2
 Macros                        18, 32,175.4 um^2            18, 32,175.4 um^2
 ============================  ===========================  ===========================
 
 Both revisions pass the 28% limit with a wide margin. Every master in
-use (75 in each) has LVT, RVT and SLVT versions of the same width,
+use (74 in A and 76 in B) has LVT, RVT and SLVT versions of the same width,
 height, pin names and pin shapes, so any cell can be swapped to another
 Vt in place, without legalization or a new route, as "Leakage Power
 Optimization Techniques" (section "Footprint-Compatible Swaps: Why They
@@ -496,7 +526,7 @@ Are Free") explains. A leakage recovery on the routed database can
 therefore swap cells between the three flavours without touching their
 placement or routing. ``make vt-mix-bad`` shows the check reject a copy
 in which every third standard cell that is not dont_touch is swapped to
-SLVT (34.03% in both, run 49).
+SLVT (33.96% in A and 33.92% in B, run 51).
 
 9. Views
 ========
@@ -523,7 +553,7 @@ the chip must read them with that procedure or give the same reference
 itself.
 
 ``make views`` built every view of both revisions from their final
-databases in run 49 and read each back: the LEF's pins against the DEF,
+databases in run 51 and read each back: the LEF's pins against the DEF,
 both netlists against the final database's instances and ports, and the
 Liberty models' setup, hold and clock-to-output figures of sample ports
 against a timing report of the final database, within 2 ps (build/REV/

@@ -142,7 +142,8 @@ of it.
   26, section 7). The ECO's slew repair must see the extracted wires.
 - Thin margins: setup +0.4 ps at SS on A, hold +3.0 ps at FF on both,
   B's output-link port registers at 44.4 ps against 50 ps, and A's SRAM
-  lead 30.8 ps at FF against the 30.7 ps that its inputs need (run 51).
+  lead 30.8 ps at FF against the 30.7 ps that its inputs need, under the
+  31 ps that the design plan builds the branch to (run 51).
 - Setup falls by 24 to 25 ps between global and detailed route (A +19.4
   to -5.9 ps, B +39.8 to +15.8 ps, run 51), against the aim of 10 ps; the
   ECO closes it. Record 24's calibration of the layer values is not in
