@@ -252,8 +252,15 @@ Power, TT                             186.9 mW        187.0 mW        187.1 mW  
   and its SPEF: it found 20 misses within its 10% margin and reported
   them repaired with no cell added or resized, then its held route of no
   net failed and it fell back to a route of the whole block, which was
-  stopped. The repair must judge the routed wires, and its route must
-  then be checked for slew before the stage ends. Neither was done.
+  stopped. In two more sessions on the same database and SPEF,
+  ``repair_design`` outside the incremental route also warned EST-0027
+  and changed nothing (9 pins over before and after), and with
+  ``estimate_parasitics -placement`` the database read 2 pins over
+  against the extraction's 9, so these nets' routed wires are longer
+  than their placement estimate. The repair must judge the routed wires
+  (for example a buffer on each net over the limit, placed from the
+  extraction), and the stage must check slew on its new extraction
+  before it ends. Neither was done.
 - The M2 corner-spacing marker on B was not looked into.
 - No release run (``--release``) was made, since B does not pass.
 - Run 51 was not one timed ``make signoff`` (section 4).

@@ -138,8 +138,10 @@ of it.
   it judges the nets on wire-load models: in run 51 it reported all 62
   slew misses of B's routed database repaired and its extraction still
   read 9. The same repair run again on B's ECO database, in a scratch
-  copy, reported 20 nets repaired with no cell added or resized (record
-  26, section 7). The ECO's slew repair must see the extracted wires.
+  copy, with or without the incremental route, changed nothing, and the
+  placement estimate reads only 2 of the 9 (record 26, section 7). The
+  ECO's slew repair must work from the extracted wires, and the stage
+  must check slew on its own extraction before it ends.
 - Thin margins: setup +0.4 ps at SS on A, hold +3.0 ps at FF on both,
   B's output-link port registers at 44.4 ps against 50 ps, and A's SRAM
   lead 30.8 ps at FF against the 30.7 ps that its inputs need, under the
