@@ -356,6 +356,133 @@ proc clock_slew_pins {block} {
     return $count
 }
 
+# ----------------------------------------------------------------------------
+# Slew on the extracted wires
+# ----------------------------------------------------------------------------
+# repair_design judges each net on its own estimate of the wire, not on the
+# SPEF: it resizes a driver whose wire it reads short. In run 51 of revision
+# B it repaired 58 of the 67 pins over the limit and left 9, each at the end
+# of 60 to 117 um of wire, among them _45771_/B at 432 ps behind an OA222x2
+# 97 um away and wire2411/A at 341 ps behind a BUFx16f 117 um away; on the
+# placement estimate only 2 of the 9 read over the limit. A net with a load
+# pin over the limit less slew_buffer(margin) on the extracted wires, and
+# with a load at least slew_buffer(min_um) from its driver, gets a buffer
+# halfway between the driver and the centre of its far loads (those at half
+# the farthest load's distance or more), which drives the far loads; the
+# wire's share of the slew grows with the square of its length, and each
+# half is about a quarter of it. A point on a macro or its halo moves along
+# the line towards the driver. Nets nearer than slew_buffer(min_um), and
+# the rest, are left to repair_design, which follows.
+set slew_buffer(margin)        0.10
+set slew_buffer(min_um)        20.0
+set slew_buffer(master)        BUFx6f_ASAP7_75t_R
+set slew_buffer(macro_halo_um) 2.0
+proc eco_slew_buffers {block} {
+    global slew_buffer
+    set limit [sta::max_slew_check_limit]
+    set threshold [expr {$limit * (1.0 - $slew_buffer(margin))}]
+    set dbu [$block getDbUnitsPerMicron]
+    # The worst pin of each net over the threshold, either corner.
+    set worst [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            set pin [sta_pin $iterm]
+            if {$pin eq "" || $pin eq "NULL"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $threshold} continue
+            set name [$net getName]
+            if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 1]} {
+                dict set worst $name [list $net $slew]
+            }
+        }
+    }
+    set macros {}
+    set halo [expr {round($slew_buffer(macro_halo_um) * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set inserted 0
+    dict for {name item} $worst {
+        lassign $item net slew
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]]} {
+            puts [format "ECO slew: %s %.1f ps: driven by or driving a port, left to repair_design" $name $slew]
+            continue
+        }
+        lassign [iterm_xy $driver] dx dy
+        set far_distance 0
+        foreach iterm $loads {
+            lassign [iterm_xy $iterm] x y
+            set far_distance [expr {max($far_distance, abs($x - $dx) + abs($y - $dy))}]
+        }
+        if {$far_distance < $slew_buffer(min_um) * $dbu} {
+            puts [format "ECO slew: %s %.1f ps: farthest load %.1f um from the driver, left to repair_design" \
+                $name $slew [expr {$far_distance / double($dbu)}]]
+            continue
+        }
+        set far {}
+        set cx 0.0
+        set cy 0.0
+        foreach iterm $loads {
+            lassign [iterm_xy $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) >= 0.5 * $far_distance} {
+                lappend far $iterm
+                set cx [expr {$cx + $x}]
+                set cy [expr {$cy + $y}]
+            }
+        }
+        set cx [expr {$cx / [llength $far]}]
+        set cy [expr {$cy / [llength $far]}]
+        # Halfway, or the nearest point towards the driver off the macros.
+        set bx ""
+        foreach fraction {0.5 0.45 0.4 0.35 0.3 0.25 0.2 0.15 0.1 0.55 0.6 0.65 0.7} {
+            set x [expr {round($dx + $fraction * ($cx - $dx))}]
+            set y [expr {round($dy + $fraction * ($cy - $dy))}]
+            set inside 0
+            foreach box $macros {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                set bx $x
+                set by $y
+                break
+            }
+        }
+        if {$bx eq ""} {
+            puts [format "ECO slew: %s %.1f ps: no point off the macros between driver and loads, left to repair_design" $name $slew]
+            continue
+        }
+        # insert_buffer appends a number to the names that it is given.
+        set buffer [get_full_name [insert_buffer -buffer_cell $slew_buffer(master) \
+            -load_pins [lmap iterm $far {get_full_name [sta_pin $iterm]}] \
+            -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+            -buffer_name eco_slew_ -net_name eco_slew_net_]]
+        puts [format "ECO slew: %s %.1f ps, %s, %d of %d loads %.1f um away: %s at (%.1f, %.1f)" \
+            $name $slew [[[$driver getInst] getMaster] getName] [llength $far] [llength $loads] \
+            [expr {$far_distance / double($dbu)}] $buffer [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+        incr inserted
+    }
+    return $inserted
+}
+
 set before [violation_counts]
 dict set before clock_slew [clock_slew_pins $block]
 puts "ECO before: $before"
@@ -388,6 +515,10 @@ set clock_nets {}
 if {[dict get $before clock_slew] > 0} {
     set clock_nets [lsort -unique [concat [eco_tap_gate_pins $block] [eco_split_clock_leaves $block]]]
 }
+set slew_buffers 0
+if {[dict get $before slew] > 0} {
+    set slew_buffers [eco_slew_buffers $block]
+}
 if {[dict get $before slew] > 0 || [dict get $before cap] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
 }
@@ -418,6 +549,7 @@ foreach inst $locked {
 check_placement -verbose
 
 set touched [dict create]
+set changed_insts {}
 foreach net [concat $gate_nets $clock_nets] {
     dict set touched [$net getName] $net
 }
@@ -432,6 +564,7 @@ foreach inst [$block getInsts] {
         set changed [expr {$footprint_before ne $footprint_after || $location ne [$inst getLocation]}]
     }
     if {!$changed} continue
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -439,6 +572,85 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Wires over changed cells
+# ------------------------
+# The route holds every other net's wire as it is, and the router checks a
+# held wire against the new wires, not against the cells: in run 51 of
+# revision B, context_read_row[46]_reg grew from SDFHx1 to SDFHx2 under the
+# held M2 wire of _04972_, a net that it does not drive or read, and
+# sign-off's routing check found an M2 corner-spacing marker between the two
+# (139.707, 147.627 um) that the ECO's route had not. A net with a wire on M1
+# or M2, or a via from M1 or M2, within cross_halo_um of a new, resized or
+# moved cell is routed again with the changed nets, on its own guides.
+set cross_halo_um 0.05
+proc nets_over_cells {block insts touched} {
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($::cross_halo_um * $dbu)}]
+    set bin [expr {10 * $dbu}]
+    set bins [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set cell [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        lassign $cell x1 y1 x2 y2
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                dict lappend bins "$i,$j" $cell
+            }
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        # The guides bound the wire; only cells in their bins are compared.
+        set guides [$net getGuides]
+        if {![llength $guides]} continue
+        set box [[lindex $guides 0] getBox]
+        set gx1 [$box xMin]; set gy1 [$box yMin]; set gx2 [$box xMax]; set gy2 [$box yMax]
+        foreach guide [lrange $guides 1 end] {
+            set box [$guide getBox]
+            set gx1 [expr {min($gx1, [$box xMin])}]
+            set gy1 [expr {min($gy1, [$box yMin])}]
+            set gx2 [expr {max($gx2, [$box xMax])}]
+            set gy2 [expr {max($gy2, [$box yMax])}]
+        }
+        set cells {}
+        for {set i [expr {$gx1 / $bin}]} {$i <= $gx2 / $bin} {incr i} {
+            for {set j [expr {$gy1 / $bin}]} {$j <= $gy2 / $bin} {incr j} {
+                if {[dict exists $bins "$i,$j"]} {
+                    lappend cells {*}[dict get $bins "$i,$j"]
+                }
+            }
+        }
+        if {![llength $cells]} continue
+        set over 0
+        foreach shape [held_wire_shapes $wire] {
+            lassign $shape object x1 y1 x2 y2 is_via
+            set level [expr {$is_via ? [[$object getBottomLayer] getRoutingLevel] : [$object getRoutingLevel]}]
+            if {$level > 2} continue
+            foreach cell $cells {
+                lassign $cell cx1 cy1 cx2 cy2
+                if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+                    set over 1
+                    break
+                }
+            }
+            if {$over} break
+        }
+        if {$over} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+set crossing [nets_over_cells $block $changed_insts $touched]
+foreach net $crossing {
+    dict set touched [$net getName] $net
+}
+puts "ECO: [llength $changed_insts] cells new, resized or moved; [llength $crossing] other nets with wires over them"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -733,6 +945,8 @@ write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $tou
     "nets freed after DRT-1231" [llength $freed_nets] \
     "scan_out gates moved" [llength $gate_moves] \
     "clock nets split or moved" [llength $clock_nets] \
+    "slew buffers on long wires" $slew_buffers \
+    "nets over changed cells" [llength $crossing] \
     "router violations" [count_router_violations $drc_report] \
     "before" $before "after" [dict merge [violation_counts] [dict create clock_slew [clock_slew_pins $block]]]]
 
