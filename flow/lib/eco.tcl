@@ -580,16 +580,30 @@ foreach inst [$block getInsts] {
 # revision B, context_read_row[46]_reg grew from SDFHx1 to SDFHx2 under the
 # held M2 wire of _04972_, a net that it does not drive or read, and
 # sign-off's routing check found an M2 corner-spacing marker between the two
-# (139.707, 147.627 um) that the ECO's route had not. A net with a wire on M1
-# or M2, or a via from M1 or M2, within cross_halo_um of a new, resized or
-# moved cell is routed again with the changed nets, on its own guides.
+# (139.707, 147.627 um) that the ECO's route had not. Signal wires start on
+# M2, and a held net's M1 and V1 stand only on its own pins, so only cells
+# with shapes on M2 (flops, latches, clock gates and a few others in this
+# library) can meet a held wire. A signal net with an M2 wire, or a via with
+# an M2 end, within cross_halo_um of a new, resized or moved cell that has
+# M2 shapes is routed again with the changed nets, on its own guides.
+#
+# Clock nets over such cells stay held and are named in the log. In run 52
+# every net over a changed cell was routed again, whatever its layer and
+# kind: on revision A, 79 nets over 43 changed cells, none of which has M2
+# shapes. One of them was a clock net, after which u_queue.entry[1542]_reg
+# was clocked 13.5 ps later and hold read -10.2 ps at FF, and the new route
+# of fanout2759's net added 7 ps to the setup path into
+# u_replicator.current[158]_reg, which read -4.8 ps at SS.
 set cross_halo_um 0.05
 proc nets_over_cells {block insts touched} {
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {round($::cross_halo_um * $dbu)}]
     set bin [expr {10 * $dbu}]
     set bins [dict create]
+    set with_m2 0
     foreach inst $insts {
+        if {![master_has_m2 [$inst getMaster]]} continue
+        incr with_m2
         set box [$inst getBBox]
         set cell [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
@@ -601,6 +615,7 @@ proc nets_over_cells {block insts touched} {
         }
     }
     set found {}
+    set clocks {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
         set wire [$net getWire]
@@ -629,8 +644,12 @@ proc nets_over_cells {block insts touched} {
         set over 0
         foreach shape [held_wire_shapes $wire] {
             lassign $shape object x1 y1 x2 y2 is_via
-            set level [expr {$is_via ? [[$object getBottomLayer] getRoutingLevel] : [$object getRoutingLevel]}]
-            if {$level > 2} continue
+            if {$is_via} {
+                set bottom [[$object getBottomLayer] getRoutingLevel]
+                if {$bottom != 1 && $bottom != 2} continue
+            } elseif {[$object getRoutingLevel] != 2} {
+                continue
+            }
             foreach cell $cells {
                 lassign $cell cx1 cy1 cx2 cy2
                 if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
@@ -640,17 +659,38 @@ proc nets_over_cells {block insts touched} {
             }
             if {$over} break
         }
-        if {$over} {
+        if {!$over} continue
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clocks [$net getName]
+        } else {
             lappend found $net
         }
     }
+    puts "ECO: [llength $insts] cells new, resized or moved, $with_m2 of them with M2 shapes;\
+          [llength $found] signal nets over them routed again, [llength $clocks] clock nets held[expr {[llength $clocks] ? ": [join $clocks {, }]" : ""}]"
     return $found
+}
+
+# 1 if a master has a pin or obstruction shape on M2 or above.
+proc master_has_m2 {master} {
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend shapes {*}[$mpin getGeometry]
+        }
+    }
+    foreach shape $shapes {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] >= 2} {
+            return 1
+        }
+    }
+    return 0
 }
 set crossing [nets_over_cells $block $changed_insts $touched]
 foreach net $crossing {
     dict set touched [$net getName] $net
 }
-puts "ECO: [llength $changed_insts] cells new, resized or moved; [llength $crossing] other nets with wires over them"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -946,7 +986,7 @@ write_timing_summary [report_file eco.txt] [list "nets rerouted" [dict size $tou
     "scan_out gates moved" [llength $gate_moves] \
     "clock nets split or moved" [llength $clock_nets] \
     "slew buffers on long wires" $slew_buffers \
-    "nets over changed cells" [llength $crossing] \
+    "signal nets over changed cells" [llength $crossing] \
     "router violations" [count_router_violations $drc_report] \
     "before" $before "after" [dict merge [violation_counts] [dict create clock_slew [clock_slew_pins $block]]]]
 
