@@ -170,6 +170,13 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 51    B         ECO, held route     16.6       0.0         3.0        --        0      40,929      make REV=vxr_b final (f4c8a12)
 51    A         final, sign-off     0.4        --          3.0        --        0      --          signoff run --record (f4c8a12), PASS
 51    B         final, sign-off     16.6       --          3.0        --        1      --          signoff run --record (f4c8a12), FAIL
+52    B         ECO, held route     14.4       0.0         3.2        --        0      40,935      make REV=vxr_b eco (ea2d3f4)
+52    A         ECO, held route     -4.8       -4.8        -10.2      --        0      40,756      make signoff (ea2d3f4), stopped
+53    A         ECO, held route     0.4        0.0         3.0        --        0      40,756      make REV=vxr_a final (74c0b4c)
+53    B         ECO, held route     17.5       0.0         3.2        --        0      40,935      make REV=vxr_b eco (74c0b4c)
+53    A         final, sign-off     0.4        --          3.0        --        0      --          make signoff (74c0b4c), PASS
+53    B         final, sign-off     17.5       --          3.2        --        0      --          make signoff (74c0b4c), FAIL (e)
+53    B         final, sign-off     17.5       --          3.2        --        0      --          signoff run --record (856116d), PASS
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -352,6 +359,22 @@ the same. Revision A signs off (SIGNOFF PASS); revision B fails on 9
 slew pins and one M2 corner-spacing marker, which stand in
 signoff/pending. Its final rows give sign-off's worst at SS (setup) and
 FF (hold).
+Runs 52 and 53 are the ECO and the rest of the flow of both revisions
+on run 51's routed databases, with the ECO's repair of slew from the
+extracted wires and its route of the nets over changed cells (record
+27). Run 52 (commit ea2d3f4) routed again every net over a changed
+cell; it was stopped after A's final database, with A at -4.8 ps setup
+and -10.2 ps hold. Run 53 (commit 74c0b4c) routes again only the signal
+nets over changed cells that have M2 shapes. Its ECOs ran by make
+targets, and ``make signoff`` on the same build then made B's final
+database, both sign-offs and the own checks (not from a clean
+checkout). Both revisions pass every check; B's first sign-off failed
+only on the two rows that signoff/pending still carried (e), and passed
+once commit 856116d removed them. The final rows give sign-off's worst
+at SS (setup) and FF (hold).
+
+(e) Failed only on its two rows in signoff/pending, under which nothing
+failed any more (record 27, section 3).
 
 2. Records
 ==========
@@ -384,6 +407,7 @@ The runs that decided something have a record of their own:
 - 24_wire_estimate.rst: run 46, the global-route estimate against the extracted wires of the worst paths, and a calibration of the layer values that was not taken.
 - 25_release_1_2.rst: runs 49 and 50, the ECO's move of a slow clock gate to an earlier trunk net, ``make signoff`` from a clean checkout of the head, its repeat against runs 41 to 47, the SRAM clock lead that the SRAM inputs need, and release 1.2.
 - 26_reset_entry.rst: run 51, ``desc_ready`` held at 0 from the first cycle of reset, the design's checks off in scan shift, revision B's floorplan in CI, the new layout of both revisions, the second setup repair of the global-route stage, and revision B's slew and routing misses.
+- 27_extracted_slew.rst: runs 52 and 53, the ECO's slew repair from the extracted wires, the route of the nets over changed cells, and both revisions to SIGNOFF PASS.
 
 3. Report excerpts
 ==================

@@ -40,7 +40,7 @@ for rev in vxr_a vxr_b; do
     log="$root/signoff/signoff_$rev.log"
     [ -f "$log" ] || log="$root/signoff/$rev.log"
     grep -qE "^SIGNOFF (PASS|FAIL)" "$log"
-    { printf "# Excerpt of 'signoff run signoff/%s.toml --record -j 7' (run %s, %s), on revision %s's final database of that run: one line per check, the figures and the verdict. The lock check is left out: it is not applicable in a clone, which has no locked copy beside it\n" \
+    { printf "# Excerpt of 'signoff run signoff/%s.toml --record -j 7' (run %s, %s), on revision %s's final database of that run: one line per check, the figures and the verdict. A lock check that is not applicable, as in a clone that has no locked copy beside it, is left out\n" \
           $rev "$run" "$how" "${name^^}"
       grep -E "^(PASS|FAIL|N/A|SKIP) |^ +fail |^figures:|^SIGNOFF " "$log" | grep -vE "^N/A +lock "; } > runs/${rev}_signoff.txt
 done
