@@ -101,9 +101,9 @@ figures are in the run records.
      - The SRAM branch arrives early at FF by at least the lead that
        the SRAM inputs need, derived from sign-off's worst SRAM-input
        hold slack at FF (design plan, section on the clock tree: 30.7 ps
-       on A and 25.5 ps on B, against routed least leads of 30.8 and
-       45.9 ps, run 51), and inputs driven from a register beside a
-       macro get a hold buffer (380 on A, 380 on B, run 51).
+       on A and 25.1 ps on B, against routed least leads of 30.8 and
+       45.9 ps, run 53), and inputs driven from a register beside a
+       macro get a hold buffer (380 on A, 380 on B, run 53).
      - Sign-off hold at FF on every SRAM input, and the table of each
        SRAM's lead, worst input hold slack and hold buffers
        (``scripts/sram_lead_need.py``, runs/vxr_a_sram_lead.txt and

@@ -15,28 +15,26 @@ Divider-VXR interface and registers document, and the floorplan and
 clocking in the Divider-VXR design plan.
 
 Every measured figure below names the run that gave it; the run table is
-runs/README.rst. These notes describe the layouts of the head, built in
-run 51 from the RTL of commit 923d4a0, which holds ``desc_ready`` at 0
-from the first cycle of the synchronized reset. Run 51 started as one
-``make signoff`` from a clean checkout of commit 923d4a0 and was
-finished by the same make targets at commit f4c8a12. That commit changes
-only the global-route stage, and revision A's global route made again
-with it is the same byte for byte. Run 51 also ran sign-off on both
-revisions (``signoff run signoff/REV.toml --record``) and ran the
-project's own checks (floorplan, scan shift, spare cells, Vt mix, views,
-pins and clock figures) on them. The figures below are those of run 51
-unless a row says otherwise.
+runs/README.rst. These notes describe the layouts of the head, built from
+the RTL of commit 923d4a0, which holds ``desc_ready`` at 0 from the first
+cycle of the synchronized reset. Run 51 built both revisions from that
+RTL to the detailed route (``make signoff`` from a clean checkout of
+923d4a0, finished by the same make targets at commit f4c8a12, which
+changes only the global-route stage). Run 53 made the ECO and final
+databases again on that build with the ECO of commit 74c0b4c, which
+buffers long wires whose pins read over the slew limit on the extracted
+wires and routes again the signal nets over changed cells. It then ran
+sign-off on both revisions (``signoff run signoff/REV.toml --record``)
+and the project's own checks (floorplan, scan shift, spare cells, Vt
+mix, views, pins and clock figures). The figures below are those of run
+53 unless a row says otherwise; figures of the stages before the ECO are
+run 51's.
 
-Revision A gives SIGNOFF PASS in run 51. Revision B gives SIGNOFF FAIL
-in run 51 on two items, which stand pending. They are the slew limit,
-with 9 pins over 0.32 ns at SS, and one routing marker on M2 (section
-4.3). Every other check of B passes, and the project's own checks pass
-on both revisions. The head is therefore not signed off, and no release
-was made from run 51. The last signed-off release is 1.2 (commit
-d99a5d1, runs 49 and 50). It was built from the RTL before the
-reset-entry change, which still takes a descriptor in the first cycle of
-reset. Releases 1.0, 1.1 and 1.2 were built on earlier layouts of the
-same outlines, pins and grid.
+Both revisions give SIGNOFF PASS in run 53, and the project's own checks
+pass on both. Release 1.3 (commit 49c1225) was signed off on these final
+databases with ``--release`` in run 54. Releases 1.0, 1.1 and 1.2 were
+built on earlier layouts of the same outlines, pins and grid, and
+release 1.2 takes a descriptor offered in the first cycle of reset.
 
 1. Outline and keep-out
 =======================
@@ -46,7 +44,7 @@ and east pins. Revision B is 40.23 um lower. The outlines are given in
 the following table, as read from the final databases.
 
 ============================  ========================  ========================
-Item                          Revision A (run 51)       Revision B (run 51)
+Item                          Revision A (run 53)       Revision B (run 53)
 ============================  ========================  ========================
 Die (um)                      0, 0 to 341.28, 262.44    0, 0 to 341.28, 222.21
 Die area (um^2)               89,565.5                  75,835.8
@@ -58,7 +56,7 @@ Whole-core utilization        46.86%                    55.75%
 ============================  ========================  ========================
 
 The whole-core utilization counts standard cells, taps and macros over
-the core (``make check-floorplan-final`` on the final databases, run 51).
+the core (``make check-floorplan-final`` on the final databases, run 53).
 The same check gives the specification's starting utilization, the
 synthesized cells and the macros over the core outside the keep-out,
 46.01% in A and 55.03% in B.
@@ -78,7 +76,7 @@ Every pin is a rectangle at the die edge. West and east pins sit on M4
 tracks (0.012 + 0.048 k um) and north pins on M5 tracks. West and east
 pins have the same coordinates in both revisions. North pins keep their
 x and move with the north edge. The sides are summarized in the
-following table (final databases of run 51; ``make pins``
+following table (final databases of run 53; ``make pins``
 writes the full list to runs/pins_a_b.txt).
 
 =======  =====  ======  ===================  ======================================
@@ -159,25 +157,25 @@ One clock tree is rooted at ``clk``. The SRAM clock pins hang on their
 own branch ahead of the registers, so that the SRAMs, whose outputs are
 late, are clocked early. The routed trees' figures are given in the
 following table. Arrival and spread are measured on the final databases
-with the SPEF of the views (``make clock-figures``, run 51; copies in
+with the SPEF of the views (``make clock-figures``, run 53; copies in
 runs/vxr_a_clock_final.txt and runs/vxr_b_clock_final.txt), and the
-port-register skew and clock-pin slew are sign-off's (run 51). The SRAM
+port-register skew and clock-pin slew are sign-off's (run 53). The SRAM
 lead is the mean register arrival less an SRAM clock pin's arrival; the
 design plan asks for at least the lead that the SRAM inputs need, which
 it derives from sign-off's hold slack on those inputs.
 
 =========================================  ===========  ===========
-Figure (run 51)                            A            B
+Figure (run 53)                            A            B
 =========================================  ===========  ===========
 Register mean clock arrival, SS (ps)       407.5        417.4
 Register mean clock arrival, FF (ps)       249.5        253.0
-Register arrival spread, SS (ps)           90.6         120.1
-Register arrival spread, FF (ps)           64.2         95.1
-Least SRAM lead, SS (ps)                   42.7         63.9
+Register arrival spread, SS (ps)           90.5         119.6
+Register arrival spread, FF (ps)           64.2         94.7
+Least SRAM lead, SS (ps)                   42.7         64.1
 Least SRAM lead, FF (ps)                   30.8         45.9
-Lead the SRAM inputs need, FF (ps)         30.7         25.5
-Port-register skew, func, SS (ps)          24.4         44.4
-Clock-pin slew, TT (ps), limit 60          40.7         44.0
+Lead the SRAM inputs need, FF (ps)         30.7         25.1
+Port-register skew, func, SS (ps)          24.3         43.7
+Clock-pin slew, TT (ps), limit 60          40.7         42.5
 =========================================  ===========  ===========
 
 The SRAM lead figures rest on the SRAMs' typical-only view (section 10).
@@ -189,7 +187,7 @@ of SRAM inputs on each revision, nearly all on the write data of the
 replicator's record SRAMs. The need is set on both revisions by the
 record SRAM ``u_replicator.u_record2``, through its write data on A and
 through its chip enable on B. The routed leads cover it by 0.1 ps (A)
-and 20.4 ps (B). Sign-off sets no limit on the lead, and timing into and
+and 20.8 ps (B). Sign-off sets no limit on the lead, and timing into and
 out of the SRAMs passes on both revisions (section 4.3).
 
 ``rst_n`` is an asynchronous, active-low input. It reaches only the
@@ -267,41 +265,26 @@ mode.
 4.3 Status
 ----------
 
-Revision A is signed off in run 51 (SIGNOFF PASS). Revision B fails
-sign-off in run 51 (SIGNOFF FAIL) on the two items given in the
-following table, which stand pending. Every other check of B passes.
-
-==========  ==========================================================
-Item        Result of revision B (run 51)
-==========  ==========================================================
-Slew        9 pins over the 0.32 ns limit at SS, the worst ``_45771_/B``
-            at 0.432 ns. 2 pins are over at TT and at FF, the worst
-            also ``_45771_/B`` (0.398 ns at TT, 0.381 ns at FF). Both
-            modes give the same figures.
-Routing     One M2 corner-spacing marker between net ``_04972_`` and
-            ``context_read_row[46]_reg`` at (139.707, 147.627) um.
-==========  ==========================================================
-
-The timing figures of run 51 are given in the following table, worst
-over each mode's endpoints. Paths through an SRAM are estimates
-(section 10). The ten worst setup and hold endpoints of each mode, with
-the full worst paths, are cut from sign-off's reports of run 51 in
+Both revisions are signed off in run 53 (SIGNOFF PASS), with every
+check passing, and again with ``--release`` in run 54. The timing
+figures of run 53 are given in the following table, worst over each
+mode's endpoints. Paths through an SRAM are estimates (section 10). The
+ten worst setup and hold endpoints of each mode, with the full worst
+paths, are cut from sign-off's reports of run 53 in
 runs/vxr_a_worst_paths.txt and runs/vxr_b_worst_paths.txt.
 
 =================================  ===================  ===================
-Figure (run 51)                    A                    B
+Figure (run 53)                    A                    B
 =================================  ===================  ===================
-Sign-off verdict                   PASS                 FAIL, slew and one
-                                                        routing marker
-Setup, func, SS                    +0.4 ps              +16.6 ps
-Setup, func, TT and FF             +187.1, +235.8 ps    +192.0, +238.0 ps
-Hold, func, SS, TT, FF             +4.7, +6.8, +3.0     +6.6, +10.0, +3.0
+Sign-off verdict                   PASS                 PASS
+Setup, func, SS                    +0.4 ps              +17.5 ps
+Setup, func, TT and FF             +194.0, +257.9 ps    +219.0, +246.2 ps
+Hold, func, SS, TT, FF             +6.0, +7.0, +3.0     +7.2, +9.8, +3.2
                                    ps                   ps
-Setup, shift, SS                   +819.2 ps            +880.1 ps
+Setup, shift, SS                   +819.2 ps            +890.0 ps
 ``scan_en`` to ``scan_out``,       +1.50 ns             +1.49 ns
 shift, SS
-Slew at SS, limit 0.32 ns          0.288 ns worst       0.432 ns worst,
-                                                        9 pins over
+Slew at SS, limit 0.32 ns          0.295 ns worst       0.294 ns worst
 Capacitance, limit 23.04 fF        19.52 fF worst       15.58 fF worst
 =================================  ===================  ===================
 
@@ -313,8 +296,8 @@ to ``u_replicator.current[158]_reg``. Its worst hold path runs from
 worst setup path runs from ``u_replicator.current[275]_reg`` to the
 enable of the clock gate ``u_queue.gen_entry[6].u_gate.u_icg``. Its
 worst hold path runs from ``desc_data[70]`` to ``config_wdata[70]_reg``
-at SS and TT, and from ``u_queue.entry[2518]_reg`` to
-``u_replicator.current[34]_reg`` at FF.
+at SS and TT, and from ``u_way0.stored[72]_reg`` to
+``u_way0.fields[0]_reg`` at FF.
 
 5. Scan
 =======
@@ -323,10 +306,10 @@ Every flip-flop is a scan flip-flop on one of 16 chains, from
 ``scan_in[k]`` to ``scan_out[k]``, stitched in placement order and
 stitched again by clock leaf once the tree is built (section 5.1). The
 chains were traced with ``scripts/scan_chains.tcl`` on copies of the
-final databases (``make scan-sim``, run 51), with the same result in both
+final databases (``make scan-sim``, run 53), with the same result in both
 revisions, as given in the following table. The same target shifts a
 pattern through every chain of the final netlist in simulation (827
-shifts, every chain passed on both revisions in run 51). A chain is
+shifts, every chain passed on both revisions in run 53). A chain is
 inverting when the value shifted out is the complement of the value
 shifted in. The kit's scan flops have only a QN output, so every flop
 inverts, and the polarity follows from the length and from the inverters
@@ -411,7 +394,7 @@ pads (VDD pads centred at 25 + 50 n um, VSS pads at 50 + 50 n um). A
 feed point lies every 2 um along each M9 strap of the rail under a pad.
 The feed points are listed in signoff/vxr_a.feeds.toml and
 signoff/vxr_b.feeds.toml, written by ``make feeds`` from the final
-databases, and run 51 signed off with them. Their counts are given in
+databases, and run 53 signed off with them. Their counts are given in
 the following table.
 
 ==========  =============  =============  =============  =============
@@ -427,7 +410,7 @@ the drop figures below to hold.
 6.3 Static drop and power
 -------------------------
 
-The static drop was computed by sign-off (run 51) at the power of the
+The static drop was computed by sign-off (run 53) at the power of the
 bench workload at the typical corner, with the specification's SRAM
 powers (9 mW per 256x256, 6 mW per 256x128 and 4 mW per 256x64) added to
 each macro. The SRAM view is typical only, so the drop and the power
@@ -437,7 +420,7 @@ whole 3%, and the chip's own grid may drop only what is left, because
 the drops add. The figures are given in the following table.
 
 ===========================  ==================  ==================
-Figure (run 51)              A                   B
+Figure (run 53)              A                   B
 ===========================  ==================  ==================
 VDD drop                     1.53% (10.7 mV)     2.19% (15.3 mV)
 VSS drop                     1.47% (10.3 mV)     1.67% (11.7 mV)
@@ -466,18 +449,18 @@ Provisioning for Future ECOs" (sections "Choosing the Spare Mix" and
 "Tying Off Spares So They Don't Float or Burn Power"). No spare
 flip-flop is placed, because a dont_touch flop stops the tree builder.
 
-The figures of ``make spares-list`` on the final databases (run 51) are
+The figures of ``make spares-list`` on the final databases (run 53) are
 given in the following table (runs/vxr_a_spares.txt and
 runs/vxr_b_spares.txt).
 
 ====================================  ==================  ==================
-Figure (run 51)                       A                   B
+Figure (run 53)                       A                   B
 ====================================  ==================  ==================
 Groups                                136                 129
 ``NAND2x1``, ``NOR2x1``, ``INVx2``,   136 each            129 each
 ``BUFx2`` (``_ASAP7_75t_R``)
 Spare gates                           544                 516
-Share of standard cells               1.14% of 47,811     1.03% of 49,901
+Share of standard cells               1.14% of 47,814     1.03% of 49,928
 Inputs tied low, floating             816, 0              774, 0
 Outputs open                          544                 516
 Groups span x (um)                    11.29 to 338.85     9.34 to 324.81
@@ -491,7 +474,7 @@ their share of the final standard cells ends near 1%. The name, master
 and lower-left corner of every spare, with the state of each of its pins,
 are listed in build/REV/reports/spares.txt. The listing fails on a
 floating spare input or on no spares at all, and ``make spares-list-bad``
-shows it reject a copy with one input taken off its tie net (run 51, both
+shows it reject a copy with one input taken off its tie net (run 53, both
 revisions).
 
 8. Vt mix
@@ -501,19 +484,19 @@ Synthesis maps to LVT and RVT, and SLVT enters only through timing
 repair. The specification allows at most 28% of the cells in SLVT, and
 the share is counted over the standard cells, without taps, fillers,
 decaps and macros. The mix of ``make vt-mix`` on copies of the final
-databases (run 51) is given in the following table (runs/vxr_a_vt_mix.txt
+databases (run 53) is given in the following table (runs/vxr_a_vt_mix.txt
 and runs/vxr_b_vt_mix.txt).
 
 ============================  ===========================  ===========================
-Vt (run 51)                   A, cells and area            B, cells and area
+Vt (run 53)                   A, cells and area            B, cells and area
 ============================  ===========================  ===========================
-LVT                           37,537, 6,531.7 um^2         38,265, 6,636.9 um^2
-RVT                           9,465, 1,628.7 um^2          10,874, 1,742.0 um^2
-SLVT                          809, 127.9 um^2              762, 121.7 um^2
-Standard cells                47,811, 8,288.3 um^2         49,901, 8,500.6 um^2
-SLVT share of cells           1.69%                        1.53%
+LVT                           37,519, 6,530.3 um^2         38,237, 6,635.1 um^2
+RVT                           9,484, 1,631.7 um^2          10,933, 1,750.5 um^2
+SLVT                          811, 128.1 um^2              758, 121.4 um^2
+Standard cells                47,814, 8,290.0 um^2         49,928, 8,507.0 um^2
+SLVT share of cells           1.70%                        1.52%
 Taps                          9,979, 291.0 um^2            8,671, 252.8 um^2
-Fillers, all three Vt         1,263,750, 36,615.9 um^2     811,090, 23,410.0 um^2
+Fillers, all three Vt         1,263,687, 36,614.2 um^2     810,869, 23,403.6 um^2
 Macros                        18, 32,175.4 um^2            18, 32,175.4 um^2
 ============================  ===========================  ===========================
 
@@ -526,7 +509,7 @@ Are Free") explains. A leakage recovery on the routed database can
 therefore swap cells between the three flavours without touching their
 placement or routing. ``make vt-mix-bad`` shows the check reject a copy
 in which every third standard cell that is not dont_touch is swapped to
-SLVT (33.96% in A and 33.92% in B, run 51).
+SLVT (33.96% in A and 33.91% in B, run 53).
 
 9. Views
 ========
@@ -553,7 +536,7 @@ the chip must read them with that procedure or give the same reference
 itself.
 
 ``make views`` built every view of both revisions from their final
-databases in run 51 and read each back: the LEF's pins against the DEF,
+databases in run 53 and read each back: the LEF's pins against the DEF,
 both netlists against the final database's instances and ports, and the
 Liberty models' setup, hold and clock-to-output figures of sample ports
 against a timing report of the final database, within 2 ps (build/REV/

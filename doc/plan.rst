@@ -344,16 +344,16 @@ L - S, the launching registers' clocks staying where they are, since a
 later SRAM clock moves each of its hold checks by the same amount. The
 need is the largest L - S over the 18 SRAMs, counted with the hold
 buffers that the flow put on SRAM inputs. On the layouts of the head
-(run 51, ``scripts/sram_leads.tcl`` and ``scripts/sram_lead_need.py``,
+(run 53, ``scripts/sram_leads.tcl`` and ``scripts/sram_lead_need.py``,
 tables in runs/vxr_a_sram_lead.txt and runs/vxr_b_sram_lead.txt) the
 figures are given in the following table.
 
 =========================================  ===========  ===========
-Figure, FF (run 51)                        A            B
+Figure, FF (run 53)                        A            B
 =========================================  ===========  ===========
 Least SRAM lead on the register mean       30.8 ps      45.9 ps
 Worst SRAM-input hold slack (sign-off)     +13.0 ps     +23.4 ps
-Lead that the SRAM inputs need             30.7 ps      25.5 ps
+Lead that the SRAM inputs need             30.7 ps      25.1 ps
 Hold buffers on SRAM inputs                380          380
 =========================================  ===========  ===========
 
@@ -362,9 +362,9 @@ On both revisions the need is set by the replicator's record SRAM
 from a staging register beside the macro through the hold buffers
 counted above. On B it is set by its chip enable. Of the SRAMs outside
 the replicator's records, none needs a lead on A, and on B the most is
-9.6 ps (``u_way0.u_bank2``). The branch is meant to be built to a least
+10.1 ps (``u_way0.u_bank2``). The branch is meant to be built to a least
 lead of at least 31 ps at FF on the routed tree. Revision A's routed
-tree reads 30.8 ps in run 51, 0.1 ps above its need. The tree stage
+tree reads 30.8 ps in run 53, 0.1 ps above its need. The tree stage
 aims it at 65 ps on its placement estimate, with a floor of 55 ps
 (``flow/lib/clock.tcl``), which the routed trees of run 49 read 15 to
 16 ps lower.

@@ -204,12 +204,23 @@ Against run 51, A's worst setup and hold at FF are unchanged (+0.4 ps,
 from +16.6 to +17.5 ps, its hold at FF from +3.0 to +3.2 ps, and its
 worst slew fell from 0.432 to 0.294 ns. B's old worst pin, ``_45771_/B``,
 is now the load of ``eco_slew_13813``, a buffer that the ECO placed
-halfway along the 99 um of wire from its ``OA222x2``. The SRAM
-leads are those of run 51 (the ECO leaves the SRAM branch alone); B's
-need fell from 25.5 to 25.1 ps with sign-off's hold slack on its SRAM
-inputs (runs/vxr_a_sram_lead.txt and runs/vxr_b_sram_lead.txt).
+halfway along the 99 um of wire from its ``OA222x2``. The least
+SRAM leads at FF are those of run 51 (30.8 and 45.9 ps), and B's need
+fell from 25.5 to 25.1 ps with sign-off's hold slack on its SRAM inputs
+(runs/vxr_a_sram_lead.txt and runs/vxr_b_sram_lead.txt).
 
-5. Not done
+5. Release 1.3 (run 54)
+=======================
+
+Commit 49c1225 holds run 53's sign-off record (runs/signoff.csv). At
+that commit ``signoff run signoff/REV.toml --release -j 7`` ran on both
+revisions side by side, on run 53's final databases: SIGNOFF PASS on
+both, with the lock check passing and the 18 recorded figures of each
+revision equal to the record (A 1,661 s, 15.3 GB; B 1,438 s, 10.2 GB).
+Release 1.3 is 49c1225. Its final databases were not built by one
+``make signoff`` from a clean checkout (section 3).
+
+6. Not done
 ===========
 
 - Neither revision was laid out again from a clean checkout with the

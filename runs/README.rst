@@ -177,6 +177,7 @@ Run   Rev.      Stage reached       WNS (ps)   TNS (ps)    Hold WNS   Overflow  
 53    A         final, sign-off     0.4        --          3.0        --        0      --          make signoff (74c0b4c), PASS
 53    B         final, sign-off     17.5       --          3.2        --        0      --          make signoff (74c0b4c), FAIL (e)
 53    B         final, sign-off     17.5       --          3.2        --        0      --          signoff run --record (856116d), PASS
+54    A, B      release run         --         --          --         --        --     --          signoff run --release (49c1225), PASS
 ====  ========  ==================  =========  ==========  =========  ========  =====  ==========  ===============================
 
 (a) The resizer's own figure at the end of its repair, with its
@@ -371,7 +372,11 @@ database, both sign-offs and the own checks (not from a clean
 checkout). Both revisions pass every check; B's first sign-off failed
 only on the two rows that signoff/pending still carried (e), and passed
 once commit 856116d removed them. The final rows give sign-off's worst
-at SS (setup) and FF (hold).
+at SS (setup) and FF (hold). Run 54 is ``signoff run signoff/REV.toml
+--release -j 7`` on both revisions side by side at commit 49c1225, on run
+53's final databases: SIGNOFF PASS on both, with the lock check and the
+18 recorded figures of each compared (A 1,661 s, 15.3 GB; B 1,438 s,
+10.2 GB). Release 1.3 is 49c1225.
 
 (e) Failed only on its two rows in signoff/pending, under which nothing
 failed any more (record 27, section 3).
@@ -420,7 +425,8 @@ the stage reports named in them.
 
 The releases are given in the following table. Each was signed off by
 ``signoff run signoff/REV.toml --release`` at its commit, on final
-databases that a ``make signoff`` of its flow files built.
+databases that its flow files built: through one ``make signoff`` up to
+release 1.2, and for release 1.3 as given below the table.
 
 =======  =========  ==================  ======================================
 Release  Commit     Runs                Verdict
@@ -428,10 +434,15 @@ Release  Commit     Runs                Verdict
 1.0      b3d37b2    29 to 31            SIGNOFF PASS on A and B (run 31)
 1.1      e0e452f    35 to 37            SIGNOFF PASS on A and B (run 37)
 1.2      d99a5d1    49, 50              SIGNOFF PASS on A and B (run 50)
+1.3      49c1225    51, 53, 54          SIGNOFF PASS on A and B (run 54)
 =======  =========  ==================  ======================================
 
-No release was made from run 51, since revision B does not sign off
-(record 26). Release 1.2 is described in record 25. The earlier
+Release 1.3 is described in record 27. Its final databases were built by
+the make targets of its flow files, but not by one ``make signoff`` from
+a clean checkout: run 51 built them to the detailed route (at commits
+923d4a0 and f4c8a12, whose stage inputs up to the detailed route are
+those of 49c1225), and run 53 made the ECO and final stages and the
+sign-off at 74c0b4c. Release 1.2 is described in record 25. The earlier
 releases are described below, as the README gave them.
 
 4.1 Release 1.1
