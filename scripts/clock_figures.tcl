@@ -6,10 +6,13 @@
 # the final database with the SPEF of the hand-off views (make views), so
 # that the routed tree is measured: register mean, earliest and latest
 # arrival and their spread at SS and FF, and the least and most lead of the
-# SRAM clock pins on the register mean. The design plan (section on
-# clocking) asks for a lead of at least 50 ps at FF. This is a report and
-# not a check: sign-off judges the clocks (port-register skew, clock-pin
-# slew), and the lead is the plan's figure, given as measured.
+# SRAM clock pins on the register mean. The design plan (section on the
+# clock tree) asks for at least the lead that the SRAM inputs need, which
+# scripts/sram_lead_need.py derives from sign-off's hold slack, and builds
+# the branch to a least lead of at least 31 ps at FF; the INFO line
+# compares the least lead with those 31 ps. This is a report and not a
+# check: sign-off judges the clocks (port-register skew, clock-pin slew),
+# and the lead is the plan's figure, given as measured.
 
 source flow/lib/common.tcl
 source flow/lib/post_cts.tcl
@@ -57,7 +60,7 @@ puts $channel [format "%-42s %10d" "register clock pins" [dict get $figures regi
 puts $channel [format "%-42s %10d" "SRAM clock pins" [llength $sram_pins]]
 puts $channel ""
 set lead [expr {[dict get $figures fast lead_min] * 1e12}]
-puts $channel [format "INFO SRAM lead at FF: %.1f ps least, %s the plan's 50 ps" $lead \
-    [expr {$lead >= 50.0 ? "meets" : "below"}]]
+puts $channel [format "INFO SRAM lead at FF: %.1f ps least, %s the plan's 31 ps" $lead \
+    [expr {$lead >= 31.0 ? "meets" : "below"}]]
 close $channel
 puts [exec cat $report]

@@ -164,11 +164,12 @@ of it.
   their driving instance (SRAM delay chains, branch delay buffers, clock
   splits, spare ties). Sign-off's extraction keeps those wires (record
   runs/25_release_1_2.rst, section 5, looked at on B only).
-- `flow/lib/clock.tcl` and `scripts/clock_figures.tcl` still cite the
-  former 50 ps SRAM lead of the design plan in a comment and an INFO
-  line, and the ECO's trunk-tap choice repeats the candidate search of
-  the tree stage's branch balance in `flow/lib/eco.tcl`. A change to
-  either file makes both revisions' tree or ECO stages run again.
+- `flow/lib/clock.tcl` still cites the former 50 ps SRAM lead of the
+  design plan in a comment, and the ECO's trunk-tap choice repeats the
+  candidate search of the tree stage's branch balance in
+  `flow/lib/eco.tcl`. A change to either file makes both revisions' tree
+  or ECO stages run again. (The clock-figures report now compares the
+  least lead with the plan's 31 ps.)
 - Per-revision clock and ECO files: the revisions share every tree and
   ECO setting, so each has only its floorplan file (flow/vxr_a/,
   flow/vxr_b/).
