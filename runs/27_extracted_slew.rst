@@ -220,12 +220,24 @@ revision equal to the record (A 1,661 s, 15.3 GB; B 1,438 s, 10.2 GB).
 Release 1.3 is 49c1225. Its final databases were not built by one
 ``make signoff`` from a clean checkout (section 3).
 
-6. Not done
+6. Repeat of the ECO
+====================
+
+The ECO of both revisions was run a second time at commit 2a82b4d (the
+ECO's inputs those of 74c0b4c) in a fresh clone, on a copy of run 53's
+build with only the ECO's outputs removed: ``make REV=vxr_a eco`` and,
+four minutes later, ``make REV=vxr_b eco`` (1,059 s and 2,130 s). Both
+ECO databases came out equal byte for byte to run 53's, their SPEF
+equal but for the ``*DATE`` line, and their reports equal but for the
+route time.
+
+7. Not done
 ===========
 
 - Neither revision was laid out again from a clean checkout with the
   ECO of commit 74c0b4c, so the head's ``make signoff`` turnaround is
-  not measured, and no layout of run 53 was compared with a second run.
+  not measured; of run 53 only the ECO stage was run twice and compared
+  (section 6).
 - The held route's first round on B took 1,409 s and left 15 markers
   for a second round; with the wider selection of run 52 it ended clean
   in one round of 947 s. Routing the signal nets near the changed cells

@@ -151,8 +151,9 @@ of it.
 - The head's final databases were not built by one `make signoff` from a
   clean checkout: run 51 built them to the detailed route and run 53 made
   the ECO and final stages on that build (records 26 and 27). The
-  clean-checkout turnaround of the head is not measured, and its layouts
-  were not compared with a second run.
+  clean-checkout turnaround of the head is not measured. Only the ECO
+  stage was run twice and compared: both revisions' ECO databases came
+  out equal byte for byte (record 27, section 6).
 - The ECO's slew buffers stand on the straight line from a driver to its
   far loads, not on the route between them, and the ECO's own route
   keeps the clock nets over a changed cell with M2 shapes as they were
@@ -165,7 +166,9 @@ of it.
   splits, spare ties). Sign-off's extraction keeps those wires (record
   runs/25_release_1_2.rst, section 5, looked at on B only).
 - `flow/lib/clock.tcl` still cites the former 50 ps SRAM lead of the
-  design plan in a comment, and the ECO's trunk-tap choice repeats the
+  design plan in a comment, the header comment of `flow/lib/eco.tcl`
+  does not name the slew buffers and the route of the nets over changed
+  cells (their sections do), and the ECO's trunk-tap choice repeats the
   candidate search of the tree stage's branch balance in
   `flow/lib/eco.tcl`. A change to either file makes both revisions' tree
   or ECO stages run again. (The clock-figures report now compares the
